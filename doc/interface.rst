@@ -271,13 +271,16 @@ Word   Bits     Field               Meaning
 4.2 Surface dump
 ----------------
 
-The dump has a header word and then ``64 x Nc`` data words, with
-``tlast`` on the last. The header holds 8'hD5 in bits 63:56, ``seq`` in
-55:48, ``user`` in 47:46 and ``Nc`` in 45:42. Coarse pass ``p`` fills
-surface words ``32p`` to ``32p + 31``, each of 128 bits, and hypothesis
-``h`` lies in bits ``32(h mod 4) + 31`` to ``32(h mod 4)`` of word
-``32p + h / 4``. Each surface word leaves as two data words, bits 63:0
-first.
+The dump has a header word and then the data words, with ``tlast`` on
+the last. The header holds 8'hD5 in bits 63:56, ``seq`` in
+55:48, ``user`` in 47:46 and ``Nc`` in 45:42. The surface stores each
+magnitude in ``W`` bits, 32 for ``LANES`` up to 8 and otherwise its upper
+16 bits, so that a 128-bit surface word holds ``P = 128 / W`` of them and
+a pass fills ``Q = 16 x LANES / P`` words (32 for ``LANES`` 8). Coarse
+pass ``p`` fills surface words ``Qp`` to ``Qp + Q - 1``, and hypothesis
+``h`` lies in bits ``W(h mod P) + W - 1`` to ``W(h mod P)`` of word
+``Qp + h / P``. Each surface word leaves as two data words, bits 63:0
+first, so the dump has ``2 x Q x Nc`` data words.
 
 5. Tile ports
 =============
@@ -336,8 +339,8 @@ disturbed by them.
 ``bc_last`` left the tile's input register. ``bc_unload`` asks for the
 results of the last pass. If it stands in the tile's input register in
 cycle ``U``, result ``i`` of the tile (``i = k x LANES + d``) stands on
-the ``rt_res_`` outputs in cycle ``U + 16 x tile_id + i + 2``, so that
-the tiles take turns on the return bus in the order of ``h``. The top sends ``bc_unload`` only
+the ``rt_res_`` outputs in cycle ``U + 2 x LANES x tile_id + i + 2``, so
+that the tiles take turns on the return bus in the order of ``h``. The top sends ``bc_unload`` only
 after every tile's peak of that pass has arrived, and at most once a
 pass.
 

@@ -1,0 +1,182 @@
+.. =====================================================================
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. =====================================================================
+
+=============
+Design Review
+=============
+
+The following table lists every fault found in the plan, with its
+failing case, severity, fix and the run or script that covers it. Rows
+R1 to R12 come from the review of the first plan, and rows S1 to S5
+from the review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The virus run spends about 15,500 of its 19,750 cycles loading
+       the reference and the window while the tiles idle. Power averaged
+       over the whole run puts tile current at about a fifth of the
+       virus load, so IR drop would pass at a quarter of the real load.
+     - The testbench prints ``virus_start_ns`` at the coarse pass's first
+       read and ``virus_end_ns`` at the fine pass's last read, and the
+       locked limits of both levels take power over that window.
+     - ``workload``; sign-off power and IR drop at both levels; a run
+       record in ``runs/`` comparing the window's power with the whole
+       run's
+   * - R2
+     - high
+     - The split gave the top 0.8% and the tile 1.6%. An ASAP7 mesh to
+       M9 at 50 um per rail reads about 2.7% with one feed point per
+       bump and 1.3% with points under the pad, and here bumps of one
+       rail stand 71 um apart, so the top alone exceeds its share.
+     - The split is 0.6% for the tile and 1.8% for the top. Each bump
+       is a 20 um pad modelled as feed points along its net's M9
+       straps. M8 and M9 are wide, close to half of each layer per net.
+     - First routed grid of both levels with IR maps; a run record in
+       ``runs/`` on the split; combined IR drop script
+   * - R3
+     - high
+     - ``scan_en`` and ``test_mode`` were registered at the tile ports
+       and in the spine. In shift those registers are scan flops, so the
+       tiles' scan enables follow chain data and every tile's chains
+       break.
+     - Both are static and never registered. They are buffered from
+       their ports to every tile and timed at 5 ns in ``shift``.
+     - Scan shift simulation through every chain of both levels on the
+       routed netlists
+   * - R4
+     - high
+     - The tile's gate-enable flop and its registered ``rst_n`` sat
+       behind the tile clock gate. From a random start with the enable
+       at 0 the gate never opens, no tile flop sees the reset, and the
+       tile hangs.
+     - Port registers, tile control and gate-enable flops run on the
+       ungated clock. Reset forces every gate's enable on, and the
+       minimum reset length includes the gate opening.
+     - ``reset_core`` with every gate closed, from random starts on RTL
+       and netlists; four-state reset simulation
+   * - R5
+     - medium
+     - ``rst_n`` alone at word 700 of a window. The decoder restarts
+       expecting a header, takes packed samples for one, and can write
+       sample data into a reference that survives the reset. A few words
+       are also accepted after ``rst_n`` falls.
+     - The FIFO write side marks the first word of every packet, and
+       after any reset the decoder drops words until a marked one. The
+       words accepted after ``rst_n`` falls are bounded and dropped with
+       their packet.
+     - ``reset_core`` and ``reset_ingress`` in mid-packet, each followed
+       by a reference check
+   * - R6
+     - medium
+     - ``mbist_en`` raised during a job with both clocks running. Tiles
+       correlate March patterns, a dump sends BIST data on ``m_axis``,
+       ingress words are lost, and BIST wipes references that the
+       decoder still holds as loaded.
+     - The synchronized ``mbist_en`` holds the functional logic of both
+       domains in reset with ``s_axis_tready`` and ``m_axis_tvalid``
+       low. References and jobs are loaded again after BIST.
+     - ``mbist_traffic``
+   * - R7
+     - medium
+     - Measured as the largest gap between any two passes, the
+       turnaround reads about 14,000 cycles between jobs at line rate,
+       and the window time grows without bound under back-pressure. Two
+       locked limits would fail on correct RTL.
+     - The turnaround is counted between passes of one job. The window
+       time runs from the window's last sample written to the job's last
+       read, without waits on either stream.
+     - ``sustained``; ``backpressure``
+   * - R8
+     - medium
+     - Throughput was measured only on the two-pass virus job, so
+       ``window_cycles`` could not fail, and no run landed a window
+       during a ten-pass job.
+     - A sustained run lands three windows 35,333 cycles apart, each
+       with a ten-pass job.
+     - ``sustained``
+   * - R9
+     - medium
+     - Job parameters lived in one register set in the decoder. The
+       next window's header, decoded while a job runs, changes that
+       job's user and pass count at its next pass.
+     - Each capture buffer carries the descriptor written from its own
+       window's header, released with the buffer.
+     - ``sustained`` with a different user per window; ``corners`` with
+       back-to-back jobs of different pass counts
+   * - R10
+     - medium
+     - The tile outline was sized from the synthesized area at 58%. Scan
+       flops add about 7% and the clock tree and repair 8 to 24%, so the
+       routed tile lands at 67 to 77%.
+     - The outline is the synthesized area x 1.07 x 1.15 / 0.58, about
+       128 x 64 um, corrected from the first routed tile and fixed at
+       RTL freeze.
+     - Floorplan check on the placed and routed tile
+   * - R11
+     - low
+     - New pass parameters reach the tile while the previous pass's last
+       samples are still in the rotator and lanes. Loading them on
+       arrival corrupts up to 8 samples of that pass.
+     - Shadow registers, applied with ``bc_first`` stage by stage.
+     - ``estimate`` and ``sustained``, with back-to-back passes checked
+       bit-exactly against the model
+   * - R12
+     - low
+     - The two surfaces stacked need 168 um, more than the 166.6 um of
+       the capture macros, and fine results written to the surface
+       would overflow a 256-word bank.
+     - The surfaces stand side by side at the east edge. Fine passes
+       return only their peaks, and the surface holds the coarse passes.
+     - Floorplan check; ``corners`` with a dump after eight coarse
+       passes
+   * - S1
+     - medium
+     - A buffer is released at its job's last capture-buffer read, while
+       the last peak returns about 27 cycles later. The next window's
+       header can overwrite the descriptor of the job that is finishing.
+     - The pass sequencer copies the descriptor at the start of the job
+       and uses its copy until the job summary is sent.
+     - ``sustained`` with a held third header; ``corners``
+   * - S2
+     - medium
+     - With no fine pass the job summary can meet or pass the coarse
+       results on the return bus, and the surface controller dumps or
+       changes bank before the results are in.
+     - The summary follows the job's last coarse result for every pass
+       count, and every result carries its bank.
+     - ``corners`` with 1 coarse and 0 fine passes and a dump
+   * - S3
+     - medium
+     - The drop along the tile's M6 straps between the top's M7
+       crossings is in neither level's figure.
+     - The combined script solves the tile grid with its cell currents
+       together with the top grid, joined through each instance's M7-M6
+       vias, and holds the sum to 2.4% per rail.
+     - Combined IR drop script (not yet written)
+   * - S4
+     - medium
+     - After BIST or an ``rst_n`` reset, the rest of an interrupted
+       packet could be decoded as a header.
+     - The packet-position flag follows every accepted word, and only
+       ``s_axis_aresetn`` sets it to the first word, after which the
+       source must begin a new packet. ``s_axis_tready`` is low during
+       ``rst_n`` and BIST, so the position stays right.
+     - ``mbist_traffic``; ``reset_core``
+   * - S5
+     - low
+     - The clock-pin slew limit was stated at TT, while the tree must be
+       built to meet it at the slow corner.
+     - 60 ps at every corner and mode, with the tree built for SS. The
+       slew script fails on any pin above the limit.
+     - Clock-slew script (not yet written)

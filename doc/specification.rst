@@ -1,0 +1,544 @@
+.. =====================================================================
+.. specification.rst
+.. Design, floorplan and clocking of the TFO estimator
+.. =====================================================================
+
+===========================
+TFO Estimator Specification
+===========================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The TFO estimator finds the uplink timing and frequency offset of one
+user by maximum-likelihood grid search. A captured DMRS window of 2,048
+samples (12-bit I/Q, 61.44 Msps) is correlated against the user's
+2,048-chip reference under every delay and frequency hypothesis of a
+coarse grid, and then of a fine grid centred on the coarse peak. One
+estimate leaves for each window. Packets, arithmetic and results are
+defined in the TFO Estimator Interface Specification, sections 2 to 4.
+
+``tfo_tile`` is a hardened, logic-only partition of about 26,000 cells,
+placed eight times. ``tfo_top`` holds the eight tiles, all five SRAMs
+and about 18,000 cells of its own. The kit is ASAP7, and ``clk`` runs at
+1.06 GHz at SS (0.63 V, 100 C).
+
+1.2 Passes and grids
+--------------------
+
+A pass reads the 2,048 samples of one window from the capture buffer,
+one per ``clk`` cycle, and evaluates ``16 x LANES`` hypotheses. Each
+tile rotates the broadcast sample to two frequency hypotheses and
+correlates each one in ``LANES`` delay lanes, so a tile holds
+``2 x LANES`` hypotheses and eight tiles cover 16 frequencies.
+
+A job runs 1 to 8 coarse passes, which step the first delay, and then 0
+to 2 fine passes around the coarse peak. With ``LANES`` at 8 a pass
+covers 128 hypotheses, the coarse grid is 16 frequencies by 64 delays
+and the fine grid 16 by 16.
+
+Each capture buffer carries the job descriptor written from its
+window's header. At most two windows hold buffers at once, one whose
+job runs and one waiting or being captured. The header of a third
+window is held by the decoder until a buffer is free. The pass
+sequencer copies the descriptor at the start of the job and uses its
+own copy until the job summary is sent, because the buffer is released
+at the job's last capture-buffer read while the last peak returns
+about 27 cycles later.
+
+1.3 Sizing parameter
+--------------------
+
+``LANES`` is the number of delay lanes per frequency. The plan is 8,
+and 6 to 12 are allowed, each lane adding 16 hypotheses to a pass. It
+is set once in the RTL, never overridden at instantiation, and fixed
+after the first synthesis to bring the tile nearest 26,000 cells. The
+surface stores 32-bit magnitudes up to 8 lanes and 16-bit magnitudes
+above, so that eight coarse passes always fit 256 words. The interface
+specification is written for 8 lanes.
+
+2. Processing pipeline
+======================
+
+2.1 Data flow
+-------------
+
+Data flows west to east. Packets enter on the west edge through the
+ingress FIFO and the packet decoder, and each window is written into
+the ping-pong capture buffer. A pass reads the samples, with the chips
+at offset ``tau0``, and the broadcast carries them east along the spine
+between the two rows of tiles. At the end of the pass every tile
+squares and ranks its results. Its peak returns west on the compare
+chain, in which each spine stage keeps the largest of its two tiles'
+peaks and the value from the east, to the refinement controller. Coarse
+results unload east on the return bus to the correlation surface, and
+estimates leave on the east edge.
+
+Each lane accumulates in one cycle at 943 ps. Its term, the sample
+times a chip of level -3, -1, +1 or +3, is formed in the cycle before
+the add from the sample and three times the sample, which each rotator
+computes once.
+
+2.2 Pass turnaround
+-------------------
+
+The turnaround runs from a pass's last capture-buffer read to the next
+pass's first read within the same job, and must not exceed 40 cycles
+across both levels. Only the step from the last coarse pass to the
+first fine pass needs the results, but every pass of a job is held to
+the bound. The budget is given in the following table.
+
+===================================================  =======  ======
+Step                                                 Level    Cycles
+===================================================  =======  ======
+Capture-buffer read to read register                 top      2
+Broadcast source register                            top      1
+Spine to the farthest tile column                    top      4
+Tile input register                                  tile     1
+Rotator (phase, sine table, complex multiply)        tile     4
+Lane term and accumulate                             tile     2
+Squares of ``2 x LANES`` results and ranking         tile     8
+Peak output register                                 tile     1
+Compare chain to the west end                        top      4
+Running best and fine-grid issue                     top      2
+Total                                                         29
+===================================================  =======  ======
+
+The total of 29 cycles leaves 11 cycles to the bound. Each spine stage
+added for timing costs two cycles, one on the broadcast and one on the
+compare chain, so at most five can be added. The tile's share after its
+input register is 15 cycles, within the 16 that the interface
+specification allows in section 5.1.
+
+The parameters of the next pass take 6 cycles to reach a tile (source
+register, spine and input register), while its first sample takes 8,
+so they are issued with the first read and stay off the loop. The tile
+holds them in shadow registers and applies them with ``bc_first``,
+stage by stage, because the last samples of the previous pass are still
+in the rotator and lanes.
+
+3. Throughput
+=============
+
+A pass makes 2,048 reads, one per cycle, and must end within 2,100
+cycles of its first read. A pass starts only on a complete window, and
+its reads have priority on the capture and reference SRAMs, so the 52
+spare cycles are margin.
+
+A window at 61.44 Msps lasts 33.33 us, or 35,333 ``clk`` cycles. A job
+of ten passes takes at most 10 x 2,100 + 9 x 40 = 21,360 cycles and
+must end within 35,000 cycles of its window's last sample, as
+``window_cycles`` counts it. This leaves 13,640 cycles for the job's
+start. The 333 cycles between the bound and the window period free the
+job's buffer before the header of the window after next, so that the
+next job starts as its own window lands.
+
+A pass unloads its coarse results on the return bus in 128 cycles,
+under the next pass. Ingress carries four samples in three words at
+122.88 MHz, so a window sent at the full rate lands in 1,539 words
+(about 13,280 cycles).
+
+4. Memories
+===========
+
+The five SRAMs are the kit's single-port macros, all held in the top
+behind wrappers with a BIST access mux. Read data is valid only in the
+cycle after a read with ``ce_in`` high, so each wrapper registers it.
+The macros are listed in the following table.
+
+============================  ====================  ==============  ===================================
+Instance                      Macro                 Size (um)       Use
+============================  ====================  ==============  ===================================
+``u_capture_0``,              ``fakeram7_2048x39``  20.33 x 166.6   one sample a word, ``{Q, I}`` in
+``u_capture_1``                                                     bits 23:0, bits 38:24 written 0
+``u_reference``               ``fakeram_256x128``   16.72 x 84.0    four users of 64 words, 32 chips
+                                                                    a word
+``u_surface_0``,              ``fakeram_256x128``   16.72 x 84.0    coarse surface of one window,
+``u_surface_1``                                                     banks alternating by window
+============================  ====================  ==============  ===================================
+
+Ownership follows these rules:
+
+* A capture buffer being filled is never read, and one being read is
+  never written. A buffer is released at its job's last capture-buffer
+  read.
+* A reference write and a pass read can meet on ``u_reference``. The
+  read goes first and the write waits at most one cycle, because a pass
+  reads one word every 32 cycles.
+* Each job's coarse results go to the bank of its window, and every
+  result on the return bus is tagged with its bank. A bank being dumped
+  is never written. Fine passes return only their peaks and are not
+  stored.
+
+The outcome of every case where requests meet is given in section 7 of
+the interface specification. The macro models are abstract, so timing
+and power on SRAM paths are estimates.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are given in the following table. SDC clock names equal the
+port names.
+
+===============  =======================  ======================================
+Clock            Frequency                Domain
+===============  =======================  ======================================
+``clk``          1.06 GHz (943.4 ps)      everything but the ingress write side
+``s_axis_aclk``  122.88 MHz (8.138 ns)    ingress port and FIFO write side,
+                                          asynchronous to ``clk``
+scan shift       200 MHz (5 ns)           both clock ports in mode ``shift``
+===============  =======================  ======================================
+
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock in
+every mode, with 5% OCV. Setup is timed at SS and TT, and hold at every
+corner including FF.
+
+5.2 Top port budgets
+--------------------
+
+The top port budgets are given in the following table. Every port is
+driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+============================================  ===============  ========  ========
+Ports                                         Clock            Input     Output
+============================================  ===============  ========  ========
+``s_axis_tdata``, ``tvalid``, ``tlast``       ``s_axis_aclk``  3.7 ns
+``s_axis_tready``                             ``s_axis_aclk``            3.7 ns
+``m_axis_tdata``, ``tvalid``, ``tlast``       ``clk``                    380 ps
+``m_axis_tready``                             ``clk``          380 ps
+============================================  ===============  ========  ========
+
+5.3 Tile port budgets
+---------------------
+
+The split is derived from the first placed tile.
+
+5.4 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``s_axis_aresetn`` the ingress
+domain. Both are asynchronous and active low, and each passes a
+two-stage ``tfo_reset_sync`` in its own domain. Every flip-flop has a
+synchronous reset or none, because no ASAP7 scan flip-flop has an
+asynchronous reset. In ``test_mode`` the synchronizer passes the port
+straight through, so that scan controls the reset.
+
+A synchronous reset acts only through a running clock. Reset therefore
+forces every clock gate's enable on, and the tile's port registers, its
+control and its gate-enable flip-flops run on the ungated clock. The
+reset reaches the tiles through the spine stages and is registered
+again at the tile port. A reset of either domain also empties the
+ingress FIFO through a handshake between the domains. The minimum
+length of each reset covers both synchronizers, the spine's reset
+pipeline and the opening of every gate, and is given in section 6.1 of
+the interface specification.
+
+A reset of one domain alone behaves as follows:
+
+* ``rst_n`` clears every job, buffer, descriptor, surface bank and
+  result of the ``clk`` domain and keeps the references, since the
+  SRAMs are not cleared.
+* ``s_axis_aresetn`` aborts the window or reference load being
+  received. Jobs already queued and windows already captured continue.
+
+No port accepts a transfer while the logic behind it is in reset. The
+bounds on ``s_axis_tready`` and ``m_axis_tvalid`` around each reset,
+and on the words accepted after ``rst_n`` falls, are in section 6.2 of
+the interface specification.
+
+The write side of the FIFO keeps a packet-position flag that follows
+every accepted word, and marks the first word of each packet with an
+extra FIFO bit. Only ``s_axis_aresetn`` sets the flag to the first
+word, so the source must begin a new packet after that reset. The flag
+survives ``rst_n`` and memory BIST because ``s_axis_tready`` is low
+during both. After any reset the decoder drops words until a marked
+one, so the rest of an interrupted packet is never decoded as a header.
+
+5.5 Modes
+---------
+
+The three modes each have their own SDC, with the case analysis given
+in the following table. The tile has the modes ``func`` and ``shift``
+only.
+
+==============  =========  ====================================  ========================
+Mode            Name       Case analysis                         Clocks
+==============  =========  ====================================  ========================
+functional      ``func``   ``test_mode`` 0, ``scan_en`` 0,       ``clk``, ``s_axis_aclk``
+                           ``mbist_en`` 0
+scan shift      ``shift``  ``test_mode`` 1, ``scan_en`` 1        both ports at 5 ns
+memory BIST     ``mbist``  ``mbist_en`` 1, ``test_mode`` 0,      ``clk``, ``s_axis_aclk``
+                           ``scan_en`` 0
+==============  =========  ====================================  ========================
+
+``scan_en`` and ``test_mode`` are static in every mode. They are
+buffered from their ports to every tile and spine stage and never
+registered, because in ``shift`` every flip-flop shifts chain data.
+They are timed at 5 ns in ``shift``. The synchronized ``mbist_en``
+holds the functional logic of both domains in reset.
+
+6. Scan
+=======
+
+Scan is full. ``SDFHx1`` flip-flops are swapped in after the floorplan
+and stitched by location after a first global placement. The flop has
+only an inverting output, so the data at ``scan_out`` is the loaded
+data inverted once for each flop that it passed. Each chain holds one
+clock domain and at most about 2,000 flops, and never ends on the first
+stage of a synchronizer. Clock gates take ``scan_en`` on their test
+enable.
+
+There are 28 chains. Each tile has three on ``clk``, which run straight
+to top scan ports, and the top has three on ``clk`` and one on
+``s_axis_aclk``. Their port numbers are in section 1 of the interface
+specification. Three chains hold up to 6,000 tile flops, and a load of
+2,000 flops takes 10 us at 200 MHz.
+
+7. Memory BIST
+==============
+
+``tfo_mbist`` runs March C- at speed on ``clk`` in mode ``mbist``, on
+all five SRAMs at once through the wrappers' muxes, writing and reading
+words of all zeros and all ones. March C- makes 10 operations a word, so
+the capture macros set the length at 20,480 cycles (about 19.3 us).
+Ports and result bits are in section 6.3 of the interface
+specification. BIST overwrites every SRAM, so the references and jobs
+are loaded again after it. The design's own SRAM models carry a fault
+that the testbench can switch on, so that a failing memory is seen to
+fail. BIST must pass on the final netlist.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile is a rectangle of about 2:1 at 58% utilization after routing.
+Scan flops add about 7% to the synthesized area and the clock tree and
+repair about 15%, so the outline is sized as the synthesized area x
+1.07 x 1.15 / 0.58, which is 2.12 times that area. At the present
+estimate of about 3,860 um2 this gives 8,190 um2, or 128 x 64 um. The
+outline is corrected from the first routed tile and then fixed. The
+routed tile must lie within 2 points of 58% utilization and within 5%
+of 2:1.
+
+All 147 ports lie on the south edge on M5, in the spine's pin order of
+section 5 of the interface specification. The order is kept in one file
+that the tile's pin placement and the top's spine both read. Inside, the input registers and rotators sit by the pins, the
+lanes fill the middle, and the squarers, ranker and output registers
+return to the pins. The tile routes on M1 to M6, and its power pins are
+M6 straps over its whole area.
+
+8.2 Top
+-------
+
+The top is arranged by the data flow, as the following table shows
+from west to east.
+
+===============  ==========  ===========================  ===================================
+Region           Width (um)  Derivation                   Contents
+===============  ==========  ===========================  ===================================
+West SRAMs       62          2 x 20.33 + 16.72 = 57.4,    ``u_capture_0``, ``u_capture_1``,
+                             plus halos                   ``u_reference``, pins facing east
+West logic       35                                       ingress, decoder, capture and
+                                                          reference control, refinement,
+                                                          BIST, broadcast source
+Tile array       542         4 x 128 + 3 x 10             four columns of two tiles
+East logic       30                                       surface control, result transmitter
+East SRAMs       36          2 x 16.72 = 33.4, plus       ``u_surface_0``, ``u_surface_1``,
+                             halos                        pins facing west
+===============  ==========  ===========================  ===================================
+
+The regions add to 705 um and the die is about 710 x 176 um. Its height
+is set by the 166.6 um capture macros. Two surfaces stacked would need
+168 um, so they stand side by side. The SRAMs are flush with their core
+edges.
+
+The upper row of tiles is placed R0 and the lower row MX, so that all
+pins face the spine. The spine is the channel between the rows and
+holds the four spine stages, one per column. No channel between tiles
+is wider than 10 um, which gives a column pitch of about 138 um. Two
+rows of 64 um and the spine take 138 um of height, which leaves bands
+of about 19 um above and below the tile rows. These hold only fill,
+decap and the grid, because logic there could reach the spine only
+across the tiles.
+
+At the tile's area per cell and with the same factors, the top's
+18,000 cells need about 5,700 um2, against about 16,000 um2 in the two
+logic regions and the spine. Top signals route up to M7, and M8 and M9
+carry power only. Ingress and result ports route over the SRAMs on M5
+to M7.
+
+9. Clock tree
+=============
+
+``clk`` enters on the west edge and runs as a trunk along the spine,
+with a tap at each column for the two tile clock pins and the spine
+stage. Each tile builds its own tree behind its tile clock gate and one
+gate per lane. The top's tree is balanced against the tile's insertion
+delay from the tile's Liberty view. The SRAM clock pins hang on the
+register tree with the wrappers' registers, not on a separate macro
+tree. ``s_axis_aclk`` has a small tree in the west logic.
+
+The slew at every clock-tree pin (buffers, clock gates and clock pins)
+must not exceed 60 ps at every corner and in every mode. The tree is
+built to meet this at SS, the slowest corner.
+
+10. Power grid and IR drop
+==========================
+
+10.1 Grid
+---------
+
+VDD and VSS bumps form a checkerboard at 50 um pitch over the whole
+top, about 48 in all on the die of 710 x 176 um, so bumps of one rail
+stand 71 um apart. Each bump is a pad of about 20 um, modelled as feed
+points along the M9 straps of its own net under its footprint, because
+M9 is thin (0.4 ohm a square) and a single point per bump overstates
+the drop about twofold. M9 straps run in VDD and VSS pairs under each
+column of bumps, so that every bump lands on a strap of its own net.
+
+M8 and M9 carry only power and are wide, close to half of each layer
+for each net. M7 straps reach down to the tiles' M6 straps and to the
+top's own M5 and M6 grid. SRAM power pins are M4 stripes, reached by M5
+straps over each macro. Standard-cell rails are M1 and M2 at both
+levels. The tile's first grid leaves room on M5 and M6 for the straps
+that ECOs add over hot spots.
+
+10.2 Drop budget
+----------------
+
+Static drop must stay within 3% per rail at 1.25 times the power-virus
+power. Static drop is linear in current, so the limit is 2.4% at the
+virus power that is measured. The drops of the two levels add, and the
+limit is shared out as the following table shows.
+
+=============  =======  =====================  ============================
+Analysis       Limit    From                   To
+=============  =======  =====================  ============================
+tile           0.6%     tile M6 pins           every tile cell
+top            1.8%     bumps                  tile M6 pins, top cells
+both levels    2.4%     bumps                  every cell of every
+                                               instance
+=============  =======  =====================  ============================
+
+The top takes the larger share because most of the drop lies in
+spreading current from sparse bumps through M9, M8 and M7. The first
+routed grid at both levels confirms the split. Power is taken over the
+power window of the ``workload`` run, with 4 mW for each 2048x39 and
+2.5 mW for each 256x128 (both estimates).
+
+The tile's analysis holds its M6 pins at the supply, and the top's
+analysis ends where M7 meets them, so the drop along the tile's M6
+straps between M7 crossings is in neither figure. The combined drop is
+therefore the rule for sign-off. The tile grid with its cell currents is
+solved together with the top grid, joined through each instance's
+actual M7-M6 vias, and the drop at every cell of every instance must
+stay within 2.4% per rail.
+
+Hot spots are expected where lanes and their clock buffers crowd, and
+they differ by instance because the column pitch of 138 um meets the
+50 um bumps at different offsets. ECOs on the routed databases clear
+them with added straps and vias and by spreading clock buffers. IR maps
+are kept before and after each ECO.
+
+11. Verification and sign-off
+=============================
+
+11.1 Testbench
+--------------
+
+A Python reference model gives bit-exact expected estimates. One
+self-checking testbench at the top tests both levels, and the tile's
+configuration names ``u_tile_0`` as its instance. Its runs are selected
+with ``+test=NAME`` and are listed in the following table.
+
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+``estimate``        one ten-pass job against the model, estimate and dump
+``sustained``       three windows at the real rate, 35,333 cycles apart, each
+                    with a ten-pass job for a different user, the third
+                    header held until a buffer is free
+``corners``         every coarse and fine pass count (1 coarse and 0 fine with
+                    a dump included), step codes, delays at 0, short and long
+                    packets, unknown types, reference writes to a running
+                    user, back-to-back jobs with different pass counts
+``backpressure``    random and long stalls on both streams, nothing lost
+``reset_core``      ``rst_n`` alone in mid-packet and with every clock gate
+                    closed, then a reference check
+``reset_ingress``   ``s_axis_aresetn`` alone in a window and in a reference
+                    load, queued jobs completing
+``reset_both``      both resets together, in each cycle of a FIFO transfer
+``mbist``           BIST on all five SRAMs, expecting no fail
+``mbist_fault``     one SRAM model faulted, expecting its fail bit alone
+``mbist_traffic``   ``mbist_en`` raised mid-traffic, then reload and a job
+``workload``        the power virus
+==================  ==========================================================
+
+Every reset run applies each reset at its minimum length from a random
+start state, and makes an access in the first cycle after the reset
+ends.
+
+The ``workload`` run loads one reference whose chips change sign every
+chip, streams full-scale random samples with every lane live, and keeps
+streaming the next window while the passes run. The reference (257
+words) and the window (1,539 words) take about 15,500 cycles at the
+ingress rate, and a job of one coarse and one fine pass about 4,130,
+so the run ends near 19,750 cycles. The tiles idle during the fill, so
+power is taken between ``virus_start_ns`` and ``virus_end_ns`` only.
+
+The testbench prints the figures in the following table. The first
+three are defined in section 3.4 of the interface specification. Each
+is the largest in its run, and the limit holds the largest over all
+runs.
+
+=====================  ====================================  =============
+Figure                 Meaning                               Limit
+=====================  ====================================  =============
+``pass_cycles``        longest pass                          2,100
+``turnaround_cycles``  longest turnaround within a job       40
+``window_cycles``      longest window time                   35,000
+``run_cycles``         ``clk`` cycles of the run             under 20,000
+                                                             (``workload``)
+``virus_start_ns``     coarse pass's first read (workload)   power window
+``virus_end_ns``       fine pass's last read (workload)      power window
+=====================  ====================================  =============
+
+11.2 Sign-off
+-------------
+
+Sign-off is the command ``signoff``, configured in ``signoff/`` for
+``tfo_tile`` and for ``tfo_top``. Each configuration includes the
+level's locked limits, with the modes ``func`` and ``shift`` for the
+tile and ``func``, ``shift`` and ``mbist`` for the top. The design is
+signed off when one ``make signoff`` from a clean checkout gives
+SIGNOFF PASS at both levels and the scripts below pass. Each open miss
+stands in ``signoff/pending`` with its figure.
+
+The design's own scripts check what the command does not measure, as
+the following table shows.
+
+===========================  ===============================================
+Script                       Check
+===========================  ===============================================
+scan shift simulation        a pattern through every chain of both levels
+                             on the routed netlists, with the inversion of
+                             section 6
+four-state reset             no control output unknown after each reset at
+simulation                   its minimum length, from an unknown state
+flat timing                  setup and hold across both levels, in every
+                             mode at the corners of section 5.1
+clock-pin slew               60 ps at every clock-tree pin, corner and mode
+combined IR drop             2.4% per rail over both levels (section 10.2)
+floorplan check              tile outline, utilization and pin edge,
+                             channels, keep-outs, macro orientation, routing
+                             layers, chains, and at most 25% SLVT cells at
+                             each level
+===========================  ===============================================
