@@ -93,9 +93,10 @@ Each reference word follows as four payload words, bits 31 to 0 first.
 Word ``w`` of the packet (0 to ``count_m1``) is written to the user's
 word ``(first + w) mod 64``. A reference word is written once all four of
 its payload words have arrived. If ``tlast`` comes early, the complete
-words already written stay written and the rest is dropped. If ``tlast``
-has not come on the last expected word, the words up to ``tlast`` are
-dropped, and the packet counts as dropped.
+words already written stay written and the rest is dropped, and the packet counts as dropped. If ``tlast`` has not come on
+the last expected word, the words up to ``tlast`` are dropped, and the
+packet counts as dropped. A user's chips are unknown until they are
+loaded, because no reset clears the SRAM.
 
 2.2 Window
 ----------
@@ -129,10 +130,12 @@ group lies in bits ``24k+23`` to ``24k``, as ``{Q[11:0], I[11:0]}`` in
 two's complement. Sample ``n`` of the window (0 to 2047) is sample
 ``n mod 4`` of group ``n / 4``.
 
-A window is accepted only when ``tlast`` arrives exactly on its word
-1,539. A window whose ``tlast`` comes early, or not on word 1,539, is
-discarded with its buffer released, and counts as dropped. Words after
-word 1,539 up to ``tlast`` are dropped.
+A window is accepted only when ``tlast`` arrives exactly on its
+1,539th word, counting the header. A window whose ``tlast`` comes early,
+or not on that word, is discarded with its buffer released, and counts
+as dropped. Words after the 1,539th up to ``tlast`` are dropped.
+
+Header bits shown as 0 are ignored by the decoder.
 
 2.3 Packet start after a reset
 ------------------------------
@@ -262,11 +265,18 @@ Word   Bits     Field               Meaning
 2      31:0     window_cycles       see section 3.4
 3      63:48    pass_cycles         see section 3.4, saturating at 65535
 3      47:32    turnaround_cycles   see section 3.4, saturating at 65535
-3      7:0      hyp                 ``h`` of the estimate, with its pass in
-                                    bits 11:8
+3      11:0     hyp                 ``h`` of the estimate in bits 7:0, its
+                                    pass within the job in bits 11:8, fine
+                                    pass ``q`` counting as pass ``Nc + q``
 4      63:32    start_ts            see section 3.4
 4      31:0     end_ts              see section 3.4
 =====  =======  ==================  ===========================================
+
+``seq`` is 0 for the first job after ``rst_n`` or memory BIST. A packet
+is counted in ``dropped`` when the decoder drops it, and the count is
+read when the job summary is formed, so a drop during a running job can
+land in that job's estimate or the next one. A packet cut by
+``s_axis_aresetn`` counts as dropped.
 
 4.2 Surface dump
 ----------------
