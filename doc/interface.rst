@@ -216,7 +216,10 @@ peak otherwise.
 
 The design counts ``clk`` cycles on a 32-bit timestamp that is 0 while
 the ``clk`` domain is in reset and increases by one at every rising edge
-after. Each job records the figures in the following table.
+after. A capture-buffer read is timed at the cycle in which the SRAM
+sees its address with ``ce_in`` high, and a sample is written in the
+cycle in which its write is on the SRAM's pins. Each job records the
+figures in the following table.
 
 =====================  ====================================================
 Figure                 Definition
@@ -393,8 +396,10 @@ belong to. A packet cut by the reset is dropped whole.
 
 ``s_axis_aresetn`` alone empties the ingress FIFO and aborts the window
 or reference load being received. Jobs already queued, and windows
-already captured, continue. ``s_axis_tready`` is low from the first
-``s_axis_aclk`` edge at which the reset is seen low.
+already captured, continue, and ``seq`` and ``dropped`` carry on.
+``s_axis_tready`` falls at most 3 ``s_axis_aclk`` edges after the reset
+is first sampled low, and words taken in that time are dropped with the
+aborted packet.
 
 ``s_axis_tready`` is low while either domain is in reset, while memory
 BIST is enabled, and for at most 16 ``s_axis_aclk`` cycles after the last
