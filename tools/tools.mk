@@ -1,0 +1,37 @@
+# =====================================================================
+# tools.mk
+# Tool commands and options of the flow
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+SYNTH          := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_THREADS  ?= 4
+SYNTH_EFFORT   ?= medium
+SYNTH_RUN       = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null)
+
+export SYNTH_THREADS SYNTH_EFFORT
+
+# ---------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------
+PNR            := laypnr
+PNR_THREADS    ?= 4
+PNR_RUN         = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+PNR_VERSION    := $(shell $(PNR) -version 2>/dev/null)
+
+# Hooks hold the router's own commands, which the flow sources by step
+export PNR_HOOK_DIR := $(CURDIR)/tools/hooks
+
+# The scan enable is under case analysis in every mode, and the router
+# leaves such a port's net unbuffered unless told
+export REPAIR_DESIGN_ARGS := -case_ports
+
+# ---------------------------------------------------------------------
+# Simulation and equivalence
+# ---------------------------------------------------------------------
+SIM            := poppy
+EQUIV          := eqcheck
