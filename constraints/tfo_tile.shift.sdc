@@ -1,0 +1,59 @@
+# =====================================================================
+# tfo_tile.shift.sdc
+# Tile constraints in scan shift mode
+# =====================================================================
+
+# Times are in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ---------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------
+set period 5000.0
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------
+# Test mode is a static pin of the top, held high in this mode
+set_case_analysis 1 [get_ports test_mode]
+# The scan enable is static as well, and high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------
+# Drive and load
+# ---------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# The top cannot mend a slow edge inside the tile, so outputs leave sharp
+set_max_transition 100 [all_outputs]
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+set data_inputs  [get_ports {rst_n tile_id[*] bc_* scan_in[*]}]
+set test_inputs  [get_ports {scan_en test_mode}]
+set data_outputs [get_ports {rt_* scan_out[*]}]
+
+set input_max  [expr {0.60 * $period}]
+set input_min  20
+set output_max [expr {0.60 * $period}]
+set output_min 0
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $input_max  $data_inputs
+set_input_delay  {*}$outside -min $input_min  $data_inputs
+set_input_delay  {*}$outside -max $input_max  $test_inputs
+set_input_delay  {*}$outside -min $input_min  $test_inputs
+set_output_delay {*}$outside -max $output_max $data_outputs
+set_output_delay {*}$outside -min $output_min $data_outputs

@@ -1,0 +1,74 @@
+# =====================================================================
+# config.mk
+# Synthesis and layout settings of tfo_tile
+# =====================================================================
+
+export DESIGN_NAME       = tfo_tile
+export RTL_FILES         = rtl/common/tfo_pkg.sv \
+                           $(filter-out %/tfo_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                           $(sort $(wildcard rtl/tile/*.sv))
+export SDC_FILE          = constraints/tfo_tile.func.sdc
+export SHIFT_SDC_FILE    = constraints/tfo_tile.shift.sdc
+
+# ---------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------
+LIB_DIR                  = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS                  = RVT LVT SLVT
+
+export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF            = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export LIB_FILES         = $(foreach vt,$(VT_TAGS), \
+                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Flip-flops without a scan twin, latches and the narrow cells that
+# crowd pin access stay out everywhere. Scan flops come only from the
+# scan swap.
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+                           DFFASRHQNx1_* DHLx* DLLx*
+export SYNTH_DONT_USE    = SDF*
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+export SCAN_AREA_FACTOR  = 1.07
+export TREE_AREA_FACTOR  = 1.15
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 0.5
+# Four rows of margin keep the signal pins clear of the grid's straps
+export CORE_MARGIN       = 1.08
+export PLACE_SITE        = asap7sc7p5t
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R
+# Taps alternate between rows, so no cell is over 25 um from one
+export TAP_DISTANCE      = 25
+
+export PIN_ORDER_FILE    = floorplan/tile_pin_order.txt
+export PIN_EDGE          = bottom
+export PIN_LAYER         = M5
+# Pins take the middle half of the edge, nearest the spine stage
+export PIN_SPAN          = 0.5
+
+# Cell pins and rails fill M1, so signal routes begin on M2, and M7 and
+# above belong to the top level
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+export SCAN_FLOP_CELL    = SDFHx1
+export SCAN_CHAINS       = 3
+export SCAN_CHAIN_MAX    = 2000
+# First stage of the synchronizers, which no chain may end on
+export SCAN_TAIL_EXCLUDE = *stage1*
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY     = 0.62

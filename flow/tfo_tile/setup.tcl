@@ -1,0 +1,11 @@
+# =====================================================================
+# setup.tcl
+# Layout session set-up of tfo_tile
+# =====================================================================
+
+set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
+foreach part {setup pins scan report} {
+  source [file join $flow_lib $part.tcl]
+}
+
+read_libraries
