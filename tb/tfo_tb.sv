@@ -1,0 +1,1481 @@
+// =====================================================================
+// tfo_tb.sv
+// Self-checking testbench of the TFO estimator
+// =====================================================================
+
+module tfo_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===================================================================
+  // Limits and sizes
+  // ===================================================================
+
+  localparam real ACLK_NS            = 8.138;
+  localparam real ACLK_SKEW_NS       = 1.0;
+  localparam int  SCAN_CHAINS        = 28;
+  localparam int  RESET_CLK_CYCLES   = 64;
+  localparam int  RESET_ACLK_CYCLES  = 8;
+  localparam int  RESULT_DROP_CYCLES = 3;
+  localparam int  WORDS_AFTER_RESET  = 4;
+  localparam int  READY_DROP_ACLK    = 6;
+  localparam int  INGRESS_READY_DROP_ACLK = 4;
+  localparam int  READY_RETURN_ACLK  = 16;
+  localparam int  WINDOW_WORDS       = 1539;
+  localparam int  PAYLOAD_WORDS      = 1536;
+  localparam int  SAMPLES            = 2048;
+  localparam int  WINDOW_PERIOD_CLK  = 35333;
+  localparam int  PASS_LIMIT         = 2100;
+  localparam int  TURNAROUND_LIMIT   = 40;
+  localparam int  WINDOW_LIMIT       = 35000;
+  localparam int  WORKLOAD_LIMIT     = 20000;
+  localparam int  BIST_MIN_CYCLES    = 10 * SAMPLES;
+  localparam int  BIST_MAX_CYCLES    = 200000;
+  localparam int  PACE_LAG_ACLK      = 4;
+  localparam int  TS_OFFSET_MAX      = 8;
+  localparam int  FAIL_LIMIT         = 20;
+  localparam int  SWEEP_STEPS        = 12;
+
+  localparam int  IN_STORE   = 65536;
+  localparam int  OUT_STORE  = 16384;
+  localparam int  FILE_WORDS = 32768;
+  localparam int  CASES      = 16;
+
+  localparam logic [7:0] ESTIMATE_TYPE = 8'hE5;
+  localparam logic [7:0] DUMP_TYPE     = 8'hD5;
+
+  // ===================================================================
+  // Design
+  // ===================================================================
+
+  logic                   s_axis_aclk;
+  logic                   s_axis_aresetn;
+  logic [31:0]            s_axis_tdata;
+  logic                   s_axis_tvalid;
+  logic                   s_axis_tready;
+  logic                   s_axis_tlast;
+  logic                   clk;
+  logic                   rst_n;
+  logic                   test_mode;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   mbist_en;
+  logic                   mbist_start;
+  logic                   mbist_done;
+  logic [4:0]             mbist_fail;
+  logic [63:0]            m_axis_tdata;
+  logic                   m_axis_tvalid;
+  logic                   m_axis_tready;
+  logic                   m_axis_tlast;
+
+  tfo_top dut (
+    .s_axis_aclk    (s_axis_aclk),
+    .s_axis_aresetn (s_axis_aresetn),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_en       (mbist_en),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast)
+  );
+
+  // ===================================================================
+  // Run settings
+  // ===================================================================
+
+  string       test_name;
+  string       case_dir;
+  real         period_ns;
+  real         aclk_phase_ns;
+  logic [31:0] seed;
+  int          watchdog_cycles;
+  bit          clocks_on   = 0;
+  bit          watchdog_on = 0;
+
+  // ===================================================================
+  // Random numbers
+  // ===================================================================
+
+  // Own generator, so that both simulators draw the same sequence
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  logic [31:0] main_random;
+  logic [31:0] ingress_random;
+  logic [31:0] result_random;
+
+  function automatic int draw(input int range);
+    main_random = next_random(main_random);
+    return int'(main_random % range);
+  endfunction
+
+  // ===================================================================
+  // Failures and figures
+  // ===================================================================
+
+  int          fail_count;
+  int          estimates_seen;
+  int          pass_cycles_max;
+  int          turnaround_max;
+  int          window_cycles_max;
+  int          run_cycles;
+  bit          run_started;
+  real         zero_edge_ns;
+  logic [31:0] last_start_ts;
+  logic [31:0] last_end_ts;
+
+  task automatic finish_run();
+    if (estimates_seen > 0) begin
+      $display("FIGURE pass_cycles %0d", pass_cycles_max);
+      $display("FIGURE turnaround_cycles %0d", turnaround_max);
+      $display("FIGURE window_cycles %0d", window_cycles_max);
+      $display("FIGURE run_cycles %0d", run_cycles);
+    end
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in test %s", fail_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("%t: %s", $realtime, message);
+  endtask
+
+  task automatic fail(input string message);
+    fail_count++;
+    $display("BENCH FAIL at %t: %s", $realtime, message);
+    if (fail_count >= FAIL_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  // ===================================================================
+  // Case files
+  // ===================================================================
+
+  logic [32:0] in_store   [0:IN_STORE-1];
+  logic [64:0] out_store  [0:OUT_STORE-1];
+  logic [63:0] mask_store [0:OUT_STORE-1];
+  int          in_used;
+  int          out_used;
+
+  logic [35:0] file_in   [0:FILE_WORDS];
+  logic [67:0] file_out  [0:FILE_WORDS];
+  logic [67:0] file_mask [0:FILE_WORDS];
+
+  int          case_in_base   [0:CASES-1];
+  int          case_in_count  [0:CASES-1];
+  int          case_out_base  [0:CASES-1];
+  int          case_out_count [0:CASES-1];
+  int          cases_loaded;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Compare bits that every expected packet must keep: all but the
+  // timing fields, with seq and dropped checked by the bench itself
+  function automatic logic [63:0] required_mask(input logic [7:0] kind, input int index);
+    if (kind == ESTIMATE_TYPE) begin
+      case (index)
+        0:       return 64'hFF00_FF00_FFFF_FFFF;
+        1:       return 64'hFFFF_FFFF_FFFF_FFFF;
+        2:       return 64'hFFFF_FFFF_0000_0000;
+        3:       return 64'h0000_0000_FFFF_FFFF;
+        default: return 64'h0;
+      endcase
+    end
+    if (index == 0) begin
+      return 64'hFF00_FFFF_FFFF_FFFF;
+    end
+    return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic read_inputs(input string name, input int slot);
+    string path;
+    int    count;
+    path = {case_dir, "/", name, ".in.hex"};
+    case_in_base[slot]  = in_used;
+    case_in_count[slot] = 0;
+    if (!file_exists(path)) begin
+      fail({"case file missing: ", path});
+      return;
+    end
+    for (int index = 0; index <= FILE_WORDS; index++) begin
+      file_in[index] = '1;
+    end
+    $readmemh(path, file_in);
+    count = int'(file_in[0]);
+    if (count <= 0 || count >= FILE_WORDS || in_used + count > IN_STORE) begin
+      fail($sformatf("%s: bad word count %0d", path, count));
+      return;
+    end
+    if (file_in[count] === '1 || file_in[count + 1] !== '1) begin
+      fail($sformatf("%s: word count %0d disagrees with the file", path, count));
+      return;
+    end
+    for (int index = 1; index <= count; index++) begin
+      if (file_in[index][35:33] !== 3'b000) begin
+        fail($sformatf("%s: word %0d has bits above tlast", path, index));
+      end
+      in_store[in_used + index - 1] = file_in[index][32:0];
+    end
+    case_in_count[slot] = count;
+    in_used = in_used + count;
+  endtask
+
+  task automatic read_results(input string name, input int slot);
+    string       out_path;
+    string       mask_path;
+    int          count;
+    int          position;
+    int          length;
+    logic [7:0]  kind;
+    logic [63:0] missing;
+    out_path  = {case_dir, "/", name, ".out.hex"};
+    mask_path = {case_dir, "/", name, ".mask.hex"};
+    case_out_base[slot]  = out_used;
+    case_out_count[slot] = 0;
+    if (!file_exists(out_path) || !file_exists(mask_path)) begin
+      fail({"case file missing: ", out_path, " or ", mask_path});
+      return;
+    end
+    for (int index = 0; index <= FILE_WORDS; index++) begin
+      file_out[index]  = '1;
+      file_mask[index] = '1;
+    end
+    $readmemh(out_path, file_out);
+    $readmemh(mask_path, file_mask);
+    count = int'(file_out[0]);
+    if (count < 0 || count >= FILE_WORDS || out_used + count > OUT_STORE) begin
+      fail($sformatf("%s: bad word count %0d", out_path, count));
+      return;
+    end
+    if (int'(file_mask[0]) != count) begin
+      fail($sformatf("%s: %0d masks for %0d words", mask_path, int'(file_mask[0]), count));
+      return;
+    end
+    if ((count > 0 && file_out[count] === '1) || file_out[count + 1] !== '1) begin
+      fail($sformatf("%s: word count %0d disagrees with the file", out_path, count));
+      return;
+    end
+    if (file_mask[count + 1] !== '1) begin
+      fail($sformatf("%s: longer than its count", mask_path));
+      return;
+    end
+    for (int index = 1; index <= count; index++) begin
+      if (file_out[index][67:65] !== 3'b000) begin
+        fail($sformatf("%s: word %0d has bits above tlast", out_path, index));
+      end
+      out_store[out_used + index - 1]  = file_out[index][64:0];
+      if (file_mask[index][67:64] !== 4'h0) begin
+        fail($sformatf("%s: word %0d is wider than 64 bits", mask_path, index));
+      end
+      mask_store[out_used + index - 1] = file_mask[index][63:0];
+    end
+
+    // Expected packets framed as the interface defines them
+    position = 0;
+    while (position < count) begin
+      kind = out_store[out_used + position][63:56];
+      if (kind == ESTIMATE_TYPE) begin
+        length = 5;
+      end else if (kind == DUMP_TYPE) begin
+        length = 1 + 2 * tfo_pkg::SURF_WORDS * int'(out_store[out_used + position][45:42]);
+      end else begin
+        fail($sformatf("%s: word %0d is no packet header", out_path, position + 1));
+        return;
+      end
+      for (int index = 0; index < length; index++) begin
+        if (position + index >= count) begin
+          fail($sformatf("%s: packet at word %0d is cut short", out_path, position + 1));
+          return;
+        end
+        if (out_store[out_used + position + index][64] != (index == length - 1)) begin
+          fail($sformatf("%s: tlast misplaced at word %0d", out_path, position + index + 1));
+        end
+        missing = required_mask(kind, index) & ~mask_store[out_used + position + index];
+        if (missing != 64'h0) begin
+          fail($sformatf("%s: word %0d leaves result bits %h out of the compare",
+                         mask_path, position + index + 1, missing));
+        end
+      end
+      position = position + length;
+    end
+    case_out_count[slot] = count;
+    out_used = out_used + count;
+  endtask
+
+  task automatic load_case(input string name, input bit with_results, output int slot);
+    slot = cases_loaded;
+    cases_loaded++;
+    read_inputs(name, slot);
+    case_out_base[slot]  = out_used;
+    case_out_count[slot] = 0;
+    if (with_results) begin
+      read_results(name, slot);
+    end
+  endtask
+
+  task automatic load_results(input string name, output int slot);
+    slot = cases_loaded;
+    cases_loaded++;
+    case_in_base[slot]  = in_used;
+    case_in_count[slot] = 0;
+    read_results(name, slot);
+  endtask
+
+  // Full reference of one user with random chips, as a bench-made case
+  task automatic make_reference(input logic [1:0] user, output int slot);
+    slot = cases_loaded;
+    cases_loaded++;
+    case_in_base[slot]   = in_used;
+    case_in_count[slot]  = 257;
+    case_out_base[slot]  = out_used;
+    case_out_count[slot] = 0;
+    in_store[in_used] = {1'b0, 4'h1, user, 4'h0, 6'd0, 2'b00, 6'd63, 8'h00};
+    for (int index = 1; index <= 256; index++) begin
+      main_random = next_random(main_random);
+      in_store[in_used + index] = {index == 256, main_random};
+    end
+    in_used = in_used + 257;
+  endtask
+
+  function automatic int packet_length(input int position, input int stop);
+    int length;
+    length = 0;
+    while (position + length < stop) begin
+      length++;
+      if (in_store[position + length - 1][32]) begin
+        break;
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic bit has_window(input int slot);
+    int position;
+    int stop;
+    position = case_in_base[slot];
+    stop     = position + case_in_count[slot];
+    while (position < stop) begin
+      if (in_store[position][31:28] == 4'h2) begin
+        return 1;
+      end
+      position = position + packet_length(position, stop);
+    end
+    return 0;
+  endfunction
+
+  // ===================================================================
+  // Clocks and bench timestamp
+  // ===================================================================
+
+  // bench_ts counts clk edges since the clk domain left reset or BIST
+  int unsigned bench_ts;
+
+  always @(posedge clk) begin
+    if (!rst_n || mbist_en) begin
+      bench_ts <= 0;
+    end else begin
+      if (bench_ts == 0) begin
+        zero_edge_ns = $realtime;
+      end
+      bench_ts <= bench_ts + 1;
+    end
+    if (rst_n && !mbist_en) begin
+      run_started = 1;
+    end
+    if (run_started) begin
+      run_cycles++;
+    end
+  end
+
+  // ===================================================================
+  // Ingress source
+  // ===================================================================
+
+  bit          reset_acted;
+  bit          ingress_reset_seen;
+  int          ingress_reset_edges;
+  bit          ready_fault_shown;
+  int          block_edges;
+  int          block_words;
+  bit          recovering;
+  int          recover_edges;
+  int          gap_percent;
+  bit          source_reset;
+  int          tx_total;
+  int          tx_packet_words;
+  bit          packet_open;
+  bit          packet_cut;
+  logic [3:0]  packet_type;
+  real         pace_lag_max_ns;
+  int          pace_lag_word;
+  int          ready_wait_max;
+  int unsigned window_ts_queue [$];
+
+  task automatic accept_word(input logic [32:0] word);
+    tx_total++;
+    if (!packet_open) begin
+      packet_open     = 1;
+      packet_cut      = 0;
+      packet_type     = word[31:28];
+      tx_packet_words = 0;
+    end
+    tx_packet_words++;
+    if (!rst_n || mbist_en) begin
+      packet_cut = 1;
+      if (reset_acted) begin
+        block_words++;
+        if (block_words > WORDS_AFTER_RESET) begin
+          fail($sformatf("ingress word %0d accepted after rst_n fell or BIST began", block_words));
+        end
+      end
+    end
+    if (word[32]) begin
+      if (packet_type == 4'h2 && tx_packet_words == WINDOW_WORDS && !packet_cut) begin
+        window_ts_queue.push_back(bench_ts);
+      end
+      packet_open = 0;
+    end
+  endtask
+
+  // A packet open when the clk domain is reset or enters BIST is lost
+  always @(negedge rst_n or posedge mbist_en) begin
+    if (packet_open) begin
+      packet_cut = 1;
+    end
+  end
+
+  // Inputs change a little after the rising edge and outputs are read
+  // at the falling edge, so that neither races the design's own edge
+  task automatic ingress_edge();
+    @(posedge s_axis_aclk);
+    #(ACLK_SKEW_NS);
+  endtask
+
+  // Offer words one by one. With origin_ns not negative, payload word
+  // j of a window is offered no earlier than origin_ns plus j sample
+  // groups, and the three header words go as soon as the stream allows.
+  // An ingress reset ends the packet, as it would for a real source.
+  task automatic send_words(input int base, input int count, input real origin_ns,
+                            output bit aborted);
+    real release_ns;
+    real lag_ns;
+    bit  taken;
+    int  waited;
+    aborted = 0;
+    for (int index = 0; index < count; index++) begin
+      if (gap_percent > 0) begin
+        ingress_random = next_random(ingress_random);
+        while (int'(ingress_random % 100) < gap_percent) begin
+          s_axis_tvalid = 1'b0;
+          ingress_edge();
+          if (source_reset) begin
+            aborted     = 1;
+            packet_open = 0;
+            return;
+          end
+          ingress_random = next_random(ingress_random);
+        end
+      end
+
+      release_ns = origin_ns + (index - 3) * (WINDOW_PERIOD_CLK * period_ns / PAYLOAD_WORDS);
+      if (origin_ns >= 0.0 && index >= 3) begin
+        while ($realtime < release_ns) begin
+          s_axis_tvalid = 1'b0;
+          ingress_edge();
+        end
+      end
+
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = in_store[base + index][31:0];
+      s_axis_tlast  = in_store[base + index][32];
+      waited        = 0;
+      do begin
+        // Read ready in the low half of the clock, where it is steady
+        if (s_axis_aclk === 1'b0) begin
+          #0.01;
+        end else begin
+          @(negedge s_axis_aclk);
+        end
+        taken = s_axis_tready === 1'b1;
+        ingress_edge();
+        if (source_reset) begin
+          aborted     = 1;
+          packet_open = 0;
+          return;
+        end
+        waited++;
+      end while (!taken);
+      if (waited - 1 > ready_wait_max) begin
+        ready_wait_max = waited - 1;
+      end
+      accept_word(in_store[base + index]);
+      if (origin_ns >= 0.0 && index >= 3) begin
+        lag_ns = $realtime - ACLK_SKEW_NS - release_ns;
+        if (lag_ns > pace_lag_max_ns) begin
+          pace_lag_max_ns = lag_ns;
+          pace_lag_word   = index;
+        end
+      end
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  // Send a case's packets, all or only its windows
+  task automatic send_case(input int slot, input bit windows_only, input real origin_ns,
+                           output bit aborted);
+    int position;
+    int stop;
+    int length;
+    position = case_in_base[slot];
+    stop     = position + case_in_count[slot];
+    aborted  = 0;
+    while (position < stop) begin
+      length = packet_length(position, stop);
+      if (!windows_only || in_store[position][31:28] == 4'h2) begin
+        if (in_store[position][31:28] == 4'h2) begin
+          send_words(position, length, origin_ns, aborted);
+        end else begin
+          send_words(position, length, -1.0, aborted);
+        end
+        if (aborted) begin
+          return;
+        end
+      end
+      position = position + length;
+    end
+  endtask
+
+  task automatic send(input int slot);
+    bit aborted;
+    send_case(slot, 0, -1.0, aborted);
+  endtask
+
+  // ===================================================================
+  // Ingress checks
+  // ===================================================================
+
+  always @(posedge s_axis_aclk) begin
+    ingress_reset_seen = !s_axis_aresetn;
+    if (ingress_reset_seen) begin
+      ingress_reset_edges++;
+    end else begin
+      ingress_reset_edges = 0;
+      ready_fault_shown   = 0;
+    end
+  end
+
+  always @(negedge s_axis_aclk) begin
+    // Ingress reset: ready falls within three edges of the first that sees it
+    if (reset_acted && ingress_reset_seen && ingress_reset_edges >= INGRESS_READY_DROP_ACLK &&
+        s_axis_tready !== 1'b0 && !ready_fault_shown) begin
+      fail($sformatf("s_axis_tready %b after %0d s_axis_aclk edges that saw s_axis_aresetn low",
+                     s_axis_tready, ingress_reset_edges));
+      ready_fault_shown = 1;
+    end
+
+    // Main reset and BIST: a few words may still pass, then ready falls
+    if (reset_acted && (!rst_n || mbist_en)) begin
+      block_edges++;
+      if (block_edges > READY_DROP_ACLK && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready high %0d s_axis_aclk edges into a reset or BIST", block_edges));
+      end
+    end else begin
+      block_edges = 0;
+      block_words = 0;
+    end
+
+    // Ready returns after the last reset ends
+    if (!s_axis_aresetn || !rst_n || mbist_en) begin
+      recovering    = 1;
+      recover_edges = 0;
+    end else if (recovering) begin
+      recover_edges++;
+      if (s_axis_tready === 1'b1) begin
+        recovering = 0;
+      end else if (recover_edges > READY_RETURN_ACLK + 1) begin
+        fail($sformatf("s_axis_tready still low %0d s_axis_aclk cycles after reset", recover_edges - 1));
+        recovering = 0;
+      end
+    end
+
+    if (run_started && s_axis_aresetn && rst_n && !mbist_en && $isunknown(s_axis_tready)) begin
+      fail("s_axis_tready unknown");
+    end
+  end
+
+  // ===================================================================
+  // Result sink
+  // ===================================================================
+
+  int stall_percent;
+  int stall_longest;
+  int stall_left;
+  bit result_hold;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (result_hold) begin
+        m_axis_tready = 1'b0;
+      end else if (stall_left > 0) begin
+        stall_left--;
+        m_axis_tready = 1'b0;
+      end else begin
+        result_random = next_random(result_random);
+        if (stall_percent > 0 && int'(result_random % 100) < stall_percent) begin
+          result_random = next_random(result_random);
+          stall_left    = int'(result_random % stall_longest);
+          m_axis_tready = 1'b0;
+        end else begin
+          m_axis_tready = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ===================================================================
+  // Result checks
+  // ===================================================================
+
+  typedef struct packed {
+    logic        last;
+    logic [63:0] data;
+    logic [63:0] mask;
+    logic [7:0]  dropped_low;
+    logic [7:0]  dropped_high;
+  } expected_t;
+
+  expected_t   expected_queue [$];
+  int          result_blocked_edges;
+  int          function_edges;
+  int          stall_cycles;
+  bit          held;
+  logic [64:0] held_word;
+  int          rx_index;
+  int          rx_length;
+  logic [7:0]  rx_type;
+  logic [63:0] rx_estimate [0:4];
+  int          expected_index;
+  int unsigned job_seq;
+  logic [7:0]  dump_seq;
+  bit          end_known;
+  logic [31:0] previous_end_ts;
+
+  // Expectations of one case; the first estimate may count up to
+  // dropped_slack more packets, for packets cut by a reset before it
+  task automatic expect_case(input int slot, input int dropped_slack);
+    expected_t entry;
+    int        index;
+    bit        first;
+    int        high;
+    index = 0;
+    first = 1;
+    for (int position = 0; position < case_out_count[slot]; position++) begin
+      entry.last = out_store[case_out_base[slot] + position][64];
+      entry.data = out_store[case_out_base[slot] + position][63:0];
+      entry.mask = mask_store[case_out_base[slot] + position];
+      entry.dropped_low  = entry.data[39:32];
+      entry.dropped_high = entry.data[39:32];
+      if (index == 0 && entry.data[63:56] == ESTIMATE_TYPE && first) begin
+        high = int'(entry.data[39:32]) + dropped_slack;
+        entry.dropped_high = (high > 255) ? 8'd255 : 8'(high);
+        first = 0;
+      end
+      expected_queue.push_back(entry);
+      index = entry.last ? 0 : index + 1;
+    end
+  endtask
+
+  task automatic check_estimate();
+    int          coarse;
+    int          fine;
+    int          passes;
+    longint      window_cycles;
+    longint      pass_cycles;
+    longint      turnaround;
+    longint      start_ts;
+    longint      end_ts;
+    longint      span;
+    longint      written_ts;
+    coarse        = int'(rx_estimate[0][45:42]);
+    fine          = int'(rx_estimate[0][41:40]);
+    passes        = coarse + fine;
+    window_cycles = longint'(rx_estimate[2][31:0]);
+    pass_cycles   = longint'(rx_estimate[3][63:48]);
+    turnaround    = longint'(rx_estimate[3][47:32]);
+    start_ts      = longint'(rx_estimate[4][63:32]);
+    end_ts        = longint'(rx_estimate[4][31:0]);
+    span          = end_ts - start_ts + 1;
+    estimates_seen++;
+
+    // Limits of the specification
+    if (pass_cycles < SAMPLES || pass_cycles > PASS_LIMIT) begin
+      fail($sformatf("pass_cycles %0d outside %0d to %0d", pass_cycles, SAMPLES, PASS_LIMIT));
+    end
+    if (passes == 1 && turnaround != 0) begin
+      fail($sformatf("turnaround_cycles %0d in a job of one pass", turnaround));
+    end
+    if (turnaround > TURNAROUND_LIMIT) begin
+      fail($sformatf("turnaround_cycles %0d over %0d", turnaround, TURNAROUND_LIMIT));
+    end
+    if (window_cycles > WINDOW_LIMIT) begin
+      fail($sformatf("window_cycles %0d over %0d", window_cycles, WINDOW_LIMIT));
+    end
+
+    // Timestamps against each other and against the bench's own count
+    if (passes < 1 || passes > 10) begin
+      fail($sformatf("estimate reports %0d coarse and %0d fine passes", coarse, fine));
+    end
+    if (start_ts == 0 || span < longint'(passes) * SAMPLES
+        || span > longint'(passes) * pass_cycles + longint'(passes - 1) * turnaround) begin
+      fail($sformatf("start_ts %0d and end_ts %0d do not fit %0d passes of at most %0d cycles",
+                     start_ts, end_ts, passes, pass_cycles));
+    end
+    if (end_ts >= longint'(bench_ts)) begin
+      fail($sformatf("end_ts %0d not before the estimate left at %0d", end_ts, bench_ts));
+    end
+    if (end_known && start_ts <= longint'(previous_end_ts)) begin
+      fail($sformatf("start_ts %0d overlaps the previous job ending at %0d", start_ts, previous_end_ts));
+    end
+    if (window_cycles + stall_cycles < span) begin
+      fail($sformatf("window_cycles %0d shorter than the job's reads (%0d cycles, %0d stalled)",
+                     window_cycles, span, stall_cycles));
+    end
+    if (window_ts_queue.size() == 0) begin
+      fail("estimate with no complete window sent since reset");
+    end else begin
+      written_ts = longint'(window_ts_queue.pop_front());
+      if (start_ts + TS_OFFSET_MAX <= written_ts) begin
+        fail($sformatf("job started at %0d before its window was complete at %0d", start_ts, written_ts));
+      end
+      if (window_cycles > end_ts - written_ts + TS_OFFSET_MAX) begin
+        fail($sformatf("window_cycles %0d longer than from the window's end at %0d to end_ts %0d",
+                       window_cycles, written_ts, end_ts));
+      end
+    end
+    previous_end_ts = rx_estimate[4][31:0];
+    end_known       = 1;
+    last_start_ts   = rx_estimate[4][63:32];
+    last_end_ts     = rx_estimate[4][31:0];
+
+    if (int'(pass_cycles) > pass_cycles_max) begin
+      pass_cycles_max = int'(pass_cycles);
+    end
+    if (int'(turnaround) > turnaround_max) begin
+      turnaround_max = int'(turnaround);
+    end
+    if (int'(window_cycles) > window_cycles_max) begin
+      window_cycles_max = int'(window_cycles);
+    end
+  endtask
+
+  task automatic take_word(input logic [63:0] data, input logic last);
+    expected_t   entry;
+    logic [63:0] mask;
+
+    // Framing from the received header
+    if (rx_index == 0) begin
+      rx_type = data[63:56];
+      if (rx_type == ESTIMATE_TYPE) begin
+        rx_length = 5;
+      end else if (rx_type == DUMP_TYPE) begin
+        rx_length = 1 + 2 * tfo_pkg::SURF_WORDS * int'(data[45:42]);
+      end else begin
+        rx_length = 0;
+        fail($sformatf("result packet of unknown type %h", rx_type));
+      end
+    end
+    if (rx_type == ESTIMATE_TYPE && rx_index < 5) begin
+      rx_estimate[rx_index] = data;
+    end
+    if (rx_length != 0 && last != (rx_index == rx_length - 1)) begin
+      fail($sformatf("m_axis_tlast %0d on word %0d of a %0d-word packet", last, rx_index, rx_length));
+    end
+
+    // Compare with the model
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("unexpected result word %h", data));
+    end else begin
+      entry = expected_queue.pop_front();
+      mask  = entry.mask;
+      if (expected_index == 0 && entry.data[63:56] == ESTIMATE_TYPE) begin
+        mask[55:48] = 8'h00;
+        mask[39:32] = 8'h00;
+        if (data[55:48] !== job_seq[7:0]) begin
+          fail($sformatf("estimate seq %0d, expected %0d", data[55:48], job_seq[7:0]));
+        end
+        if (data[39:32] < entry.dropped_low || data[39:32] > entry.dropped_high) begin
+          fail($sformatf("estimate dropped %0d, expected %0d to %0d",
+                         data[39:32], entry.dropped_low, entry.dropped_high));
+        end
+        dump_seq = job_seq[7:0];
+        job_seq++;
+      end
+      if (expected_index == 0 && entry.data[63:56] == DUMP_TYPE) begin
+        mask[55:48] = 8'h00;
+        if (data[55:48] !== dump_seq) begin
+          fail($sformatf("dump seq %0d, expected %0d", data[55:48], dump_seq));
+        end
+      end
+      if (((data ^ entry.data) & mask) !== 64'h0 || last !== entry.last) begin
+        fail($sformatf("result word %0d of packet %h: expected %h last %0d, seen %h last %0d, mask %h",
+                       expected_index, entry.data[63:56], entry.data, entry.last, data, last, mask));
+      end
+      expected_index = entry.last ? 0 : expected_index + 1;
+    end
+
+    if (last || (rx_length != 0 && rx_index == rx_length - 1)) begin
+      if (rx_type == ESTIMATE_TYPE && rx_index == 4) begin
+        check_estimate();
+      end
+      rx_index = 0;
+    end else begin
+      rx_index++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst_n || mbist_en) begin
+      // Everything in flight is lost
+      result_blocked_edges++;
+      function_edges = 0;
+      if (reset_acted && result_blocked_edges > RESULT_DROP_CYCLES && m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid not low %0d cycles into a reset or BIST", result_blocked_edges));
+      end
+      expected_queue.delete();
+      window_ts_queue.delete();
+      rx_index       = 0;
+      expected_index = 0;
+      job_seq        = 0;
+      stall_cycles   = 0;
+      held           = 0;
+      end_known      = 0;
+    end else begin
+      result_blocked_edges = 0;
+      function_edges++;
+      if ($isunknown({m_axis_tvalid, m_axis_tlast})) begin
+        fail("m_axis_tvalid or m_axis_tlast unknown");
+      end
+      if (function_edges > 8 && (mbist_done !== 1'b0 || mbist_fail !== 5'b0)) begin
+        fail($sformatf("BIST outputs %0d %b outside BIST", mbist_done, mbist_fail));
+      end
+
+      // A word offered is held until it is taken
+      if (held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_word)) begin
+        fail($sformatf("m_axis word %h changed before it was taken", held_word[63:0]));
+      end
+      held      = m_axis_tvalid && !m_axis_tready;
+      held_word = {m_axis_tlast, m_axis_tdata};
+      if (held) begin
+        stall_cycles++;
+      end
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        if ($isunknown(m_axis_tdata)) begin
+          fail("m_axis_tdata unknown while valid");
+        end
+        take_word(m_axis_tdata, m_axis_tlast);
+      end
+    end
+  end
+
+  task automatic wait_results(input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (expected_queue.size() != 0 || rx_index != 0) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail($sformatf("%0d result words still missing after %0d cycles",
+                       expected_queue.size(), limit_cycles));
+        expected_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // ===================================================================
+  // Resets and BIST
+  // ===================================================================
+
+  // Hold the chosen resets low for the minimum length of the
+  // interface: 64 clk and 8 s_axis_aclk rising edges, both counted
+  task automatic pulse_reset(input bit core, input bit ingress);
+    if (ingress) begin
+      source_reset   = 1;
+      s_axis_tvalid  = 1'b0;
+      s_axis_aresetn = 1'b0;
+    end
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    fork
+      repeat (RESET_CLK_CYCLES) @(posedge clk);
+      repeat (RESET_ACLK_CYCLES) @(posedge s_axis_aclk);
+    join
+    #0.05;
+
+    // Judged at the end of every reset, the one at power-up included
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready %b at the end of a reset", s_axis_tready));
+    end
+    if (core && m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid %b at the end of rst_n", m_axis_tvalid));
+    end
+    reset_acted = 1;
+
+    // Ready in the first cycle after rst_n; after an ingress reset alone
+    // the sink raises it at its own time, to avoid racing a waiting word
+    if (result_hold) begin
+      result_hold = 0;
+      if (core) begin
+        m_axis_tready = 1'b1;
+      end
+    end
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (ingress) begin
+      s_axis_aresetn = 1'b1;
+      source_reset   = 0;
+    end
+  endtask
+
+  task automatic run_bist(input logic [4:0] expected_fail);
+    int cycles;
+    repeat (8) @(negedge clk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 5'b0) begin
+      fail($sformatf("BIST outputs %0d %b before BIST started", mbist_done, mbist_fail));
+    end
+    #(draw(1000) / 1000.0 * period_ns);
+    mbist_start = 1'b1;
+    repeat (16) @(posedge clk);
+    mbist_start = 1'b0;
+    cycles = 16;
+    while (mbist_done !== 1'b1) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > BIST_MAX_CYCLES) begin
+        fail($sformatf("mbist_done not high after %0d cycles", cycles));
+        return;
+      end
+    end
+    $display("BIST done after %0d cycles, mbist_fail %b", cycles, mbist_fail);
+    if (cycles < BIST_MIN_CYCLES) begin
+      fail($sformatf("BIST ended after %0d cycles, too few for March C- on %0d words", cycles, SAMPLES));
+    end
+    if (mbist_fail !== expected_fail) begin
+      fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expected_fail));
+    end
+    repeat (64) begin
+      @(negedge clk);
+      if (mbist_done !== 1'b1 || mbist_fail !== expected_fail) begin
+        fail("BIST outputs did not hold");
+        break;
+      end
+    end
+  endtask
+
+  task automatic leave_bist();
+    #(draw(1000) / 1000.0 * period_ns);
+    mbist_en = 1'b0;
+    repeat (8) @(negedge clk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 5'b0) begin
+      fail($sformatf("BIST outputs %0d %b after mbist_en fell", mbist_done, mbist_fail));
+    end
+  endtask
+
+  // ===================================================================
+  // Tests
+  // ===================================================================
+
+  task automatic test_estimate();
+    int estimate;
+    load_case("estimate", 1, estimate);
+    expect_case(estimate, 0);
+    send(estimate);
+    wait_results(60000);
+  endtask
+
+  task automatic test_sustained();
+    int  reference;
+    int  window [0:2];
+    real window_ns;
+    real origin_ns;
+    bit  aborted;
+    load_case("sustained_ref", 0, reference);
+    for (int index = 0; index < 3; index++) begin
+      load_case($sformatf("sustained_%0d", index), 1, window[index]);
+    end
+    send(reference);
+
+    // Payload of each window takes one window time
+    window_ns = WINDOW_PERIOD_CLK * period_ns;
+    origin_ns = $realtime + 4.0 * window_ns / PAYLOAD_WORDS;
+    for (int index = 0; index < 3; index++) begin
+      expect_case(window[index], 0);
+    end
+    for (int index = 0; index < 3; index++) begin
+      send_case(window[index], 0, origin_ns + index * window_ns, aborted);
+    end
+    wait_results(2 * WINDOW_PERIOD_CLK);
+    note($sformatf("largest lag of a paced sample word %.1f ns, at word %0d of its window",
+                   pace_lag_max_ns, pace_lag_word));
+    if (pace_lag_max_ns > PACE_LAG_ACLK * ACLK_NS) begin
+      fail($sformatf("paced ingress held back %.1f ns at window word %0d, so windows cannot land at the sample rate",
+                     pace_lag_max_ns, pace_lag_word));
+    end
+  endtask
+
+  task automatic test_corners();
+    int         reference;
+    int         window;
+    int         short_results;
+    int         corners;
+    int         other;
+    logic [1:0] user;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+    load_case("corners", 1, corners);
+
+    // Reference write to another user while the job runs
+    user = in_store[case_in_base[window]][27:26];
+    make_reference(user + 2'd1, other);
+    expect_case(short_results, 0);
+    send(reference);
+    send(window);
+    send(other);
+    wait_results(20000);
+
+    expect_case(corners, 0);
+    send(corners);
+    wait_results(40000 + 4 * case_in_count[corners] * 9);
+  endtask
+
+  task automatic test_backpressure();
+    int estimate;
+    bit aborted;
+    load_case("estimate", 1, estimate);
+    gap_percent   = 20;
+    stall_percent = 10;
+    stall_longest = 24;
+    for (int job = 0; job < 3; job++) begin
+      expect_case(estimate, 0);
+    end
+
+    // The third window's header finds both capture buffers busy
+    fork
+      begin
+        send(estimate);
+        send_case(estimate, 1, -1.0, aborted);
+        send_case(estimate, 1, -1.0, aborted);
+      end
+      begin
+        wait (m_axis_tvalid === 1'b1);
+        note("first estimate held on m_axis for 6000 cycles");
+        result_hold = 1;
+        repeat (6000) @(posedge clk);
+        result_hold = 0;
+      end
+    join
+    wait_results(60000);
+    note($sformatf("longest wait of an offered ingress word %0d s_axis_aclk cycles", ready_wait_max));
+  endtask
+
+  // Sweep the assertion point over successive clk and s_axis_aclk phases
+  // of one word's crossing, starting at the edge that accepted it. Twelve
+  // steps of 1.13 clk periods cover one s_axis_aclk period and the three
+  // clk cycles that the word takes to reach the decoder.
+  function automatic real sweep_offset(input int step);
+    return 0.013 + step * 1.13 * period_ns;
+  endfunction
+
+  task automatic wait_word(input int start_total, input int words);
+    wait (tx_total >= start_total + words);
+  endtask
+
+  // Cut a packet with the chosen resets at one of its words, then send
+  // the window again, with an access in the first cycle after the reset
+  task automatic reset_in_packet(input int cut_slot, input int words, input real offset_ns,
+                                 input bit core, input bit ingress,
+                                 input int window, input int results);
+    int start_total;
+    start_total = tx_total;
+    fork
+      send(cut_slot);
+      begin
+        wait_word(start_total, words);
+        #(offset_ns);
+        pulse_reset(core, ingress);
+      end
+    join
+    expect_case(results, 1);
+    send(window);
+    wait_results(20000);
+  endtask
+
+  task automatic test_reset_core();
+    int reference;
+    int window;
+    int short_results;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+    send(reference);
+
+    // The reference loaded before must survive
+    note("rst_n at word 700 of a window");
+    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 0, window, short_results);
+
+    note("rst_n with an estimate held on m_axis and a packet open");
+    result_hold = 1;
+    send(window);
+    wait (m_axis_tvalid === 1'b1);
+    repeat (40) @(posedge clk);
+    reset_in_packet(reference, 30, draw(8138) / 1000.0, 1, 0, window, short_results);
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      note($sformatf("rst_n sweep, step %0d", step));
+      reset_in_packet(reference, 10 + step, sweep_offset(step), 1, 0, window, short_results);
+    end
+  endtask
+
+  task automatic test_reset_ingress();
+    int reference;
+    int window;
+    int short_results;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+
+    // The job running at the reset continues, and its result waits on
+    // m_axis meanwhile; it may count the aborted window as dropped
+    note("s_axis_aresetn at word 120 of a window while a job runs");
+    result_hold = 1;
+    expect_case(short_results, 1);
+    send(reference);
+    send(window);
+    reset_in_packet(window, 120, draw(8138) / 1000.0, 0, 1, window, short_results);
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      note($sformatf("s_axis_aresetn sweep, step %0d", step));
+      reset_in_packet(window, 10 + step, sweep_offset(step), 0, 1, window, short_results);
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int reference;
+    int window;
+    int short_results;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+    send(reference);
+
+    note("both resets at word 700 of a window");
+    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 1, window, short_results);
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      note($sformatf("both resets sweep, step %0d", step));
+      reset_in_packet(window, 10 + step, sweep_offset(step), 1, 1, window, short_results);
+    end
+  endtask
+
+  task automatic test_mbist();
+    int reference;
+    int window;
+    int short_results;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+    mbist_en = 1'b1;
+    run_bist(5'b00000);
+    leave_bist();
+
+    // References are loaded again after BIST
+    expect_case(short_results, 0);
+    send(reference);
+    send(window);
+    wait_results(20000);
+  endtask
+
+  task automatic test_mbist_fault();
+    string      memory;
+    logic [4:0] expected_fail;
+    expected_fail = 5'b0;
+    if (!$value$plusargs("sram_fault=%s", memory)) begin
+      fail("mbist_fault needs +sram_fault=INSTANCE");
+      return;
+    end
+    case (memory)
+      "u_capture_0": expected_fail = 5'b00001;
+      "u_capture_1": expected_fail = 5'b00010;
+      "u_reference": expected_fail = 5'b00100;
+      "u_surface_0": expected_fail = 5'b01000;
+      "u_surface_1": expected_fail = 5'b10000;
+      default: begin
+        fail({"no memory named ", memory});
+        return;
+      end
+    endcase
+    mbist_en = 1'b1;
+    run_bist(expected_fail);
+    leave_bist();
+  endtask
+
+  task automatic test_mbist_traffic();
+    int reference;
+    int window;
+    int short_results;
+    int start_total;
+    load_case("short_ref", 0, reference);
+    load_case("short_win", 0, window);
+    load_results("short", short_results);
+    send(reference);
+    send(window);
+
+    // BIST entered in mid-packet while the first job runs
+    start_total = tx_total;
+    fork
+      send(window);
+      begin
+        wait_word(start_total, 120);
+        #(draw(8138) / 1000.0);
+        mbist_en = 1'b1;
+        run_bist(5'b00000);
+        leave_bist();
+      end
+    join
+    expect_case(short_results, 1);
+    send(reference);
+    send(window);
+    wait_results(20000);
+  endtask
+
+  task automatic test_workload();
+    int  workload;
+    bit  aborted;
+    real virus_start_ns;
+    real virus_end_ns;
+    load_case("workload", 1, workload);
+    expect_case(workload, 0);
+
+    // The next window keeps streaming while the passes run
+    fork
+      begin
+        send(workload);
+        while (has_window(workload)) begin
+          send_case(workload, 1, -1.0, aborted);
+        end
+      end
+    join_none
+    wait_results(WORKLOAD_LIMIT + 5000);
+
+    // The design's timestamp leaves reset two edges after the first edge
+    // that samples rst_n high (its two-stage synchronizer), so its zero
+    // is one period after zero_edge_ns, the first edge counted by bench_ts
+    if (estimates_seen > 0) begin
+      virus_start_ns = zero_edge_ns + (real'(last_start_ts) + 1.0) * period_ns;
+      virus_end_ns   = zero_edge_ns + (real'(last_end_ts) + 1.0) * period_ns;
+      $display("FIGURE virus_start_ns %.3f", virus_start_ns);
+      $display("FIGURE virus_end_ns %.3f", virus_end_ns);
+    end
+  endtask
+
+  // ===================================================================
+  // Main sequence
+  // ===================================================================
+
+  // Clocks, s_axis_aclk on a phase that does not line up with clk
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(aclk_phase_ns);
+    forever #(ACLK_NS / 2.0) s_axis_aclk = ~s_axis_aclk;
+  end
+
+  initial begin
+    wait (watchdog_on);
+    repeat (watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  initial begin
+    string period_text;
+    int    tail;
+    $timeformat(-9, 3, " ns", 0);
+
+    // Settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "estimate";
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    period_ns = 0.9434;
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      period_ns = period_text.atoreal();
+    end
+    seed = 32'h2545_F491;
+    for (int index = 0; index < test_name.len(); index++) begin
+      seed = seed * 31 + 32'(test_name[index]);
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if (seed == 0) begin
+      seed = 1;
+    end
+    main_random    = seed;
+    ingress_random = next_random(seed ^ 32'h5A5A_0F0F);
+    result_random  = next_random(seed ^ 32'hC3C3_3C3C);
+    aclk_phase_ns  = 0.0173 + draw(8000) / 1000.0;
+    $display("test %s, seed %0d, clk %.4f ns, s_axis_aclk phase %.3f ns",
+             test_name, seed, period_ns, aclk_phase_ns);
+
+    // Bench state
+    fail_count           = 0;
+    estimates_seen       = 0;
+    pass_cycles_max      = 0;
+    turnaround_max       = 0;
+    window_cycles_max    = 0;
+    run_cycles           = 0;
+    run_started          = 0;
+    zero_edge_ns         = 0.0;
+    last_start_ts        = 0;
+    last_end_ts          = 0;
+    in_used              = 0;
+    out_used             = 0;
+    cases_loaded         = 0;
+    bench_ts             = 0;
+    gap_percent          = 0;
+    source_reset         = 0;
+    tx_total             = 0;
+    tx_packet_words      = 0;
+    packet_open          = 0;
+    packet_cut           = 0;
+    packet_type          = 4'h0;
+    pace_lag_max_ns      = 0.0;
+    pace_lag_word        = 0;
+    ready_wait_max       = 0;
+    reset_acted          = 0;
+    ingress_reset_seen   = 0;
+    ingress_reset_edges  = 0;
+    ready_fault_shown    = 0;
+    block_edges          = 0;
+    block_words          = 0;
+    recovering           = 0;
+    recover_edges        = 0;
+    stall_percent        = 0;
+    stall_longest        = 1;
+    stall_left           = 0;
+    result_hold          = 0;
+    result_blocked_edges = 0;
+    function_edges       = 0;
+    stall_cycles         = 0;
+    held                 = 0;
+    held_word            = '0;
+    rx_index             = 0;
+    rx_length            = 0;
+    rx_type              = 8'h00;
+    expected_index       = 0;
+    job_seq              = 0;
+    dump_seq             = 8'h00;
+    end_known            = 0;
+    previous_end_ts      = 0;
+
+    // Ports
+    clk            = 1'b0;
+    s_axis_aclk    = 1'b0;
+    rst_n          = 1'b0;
+    s_axis_aresetn = 1'b0;
+    s_axis_tvalid  = 1'b0;
+    s_axis_tdata   = 32'h0;
+    s_axis_tlast   = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    mbist_en       = 1'b0;
+    mbist_start    = 1'b0;
+    m_axis_tready  = 1'b1;
+
+    clocks_on = 1;
+
+    // Watchdog
+    case (test_name)
+      "estimate":      watchdog_cycles = 80000;
+      "sustained":     watchdog_cycles = 200000;
+      "corners":       watchdog_cycles = 400000;
+      "backpressure":  watchdog_cycles = 150000;
+      "workload":      watchdog_cycles = WORKLOAD_LIMIT + 10000;
+      default:         watchdog_cycles = 400000;
+    endcase
+    watchdog_on = 1;
+
+    // Both resets together from power-up, at their minimum length
+    pulse_reset(1, 1);
+
+    case (test_name)
+      "estimate":      test_estimate();
+      "sustained":     test_sustained();
+      "corners":       test_corners();
+      "backpressure":  test_backpressure();
+      "reset_core":    test_reset_core();
+      "reset_ingress": test_reset_ingress();
+      "reset_both":    test_reset_both();
+      "mbist":         test_mbist();
+      "mbist_fault":   test_mbist_fault();
+      "mbist_traffic": test_mbist_traffic();
+      "workload":      test_workload();
+      default:         fail({"unknown test ", test_name});
+    endcase
+
+    // Nothing more may leave after the last expected word
+    tail = 32;
+    repeat (tail) @(posedge clk);
+    if (test_name == "workload" && run_cycles >= WORKLOAD_LIMIT) begin
+      fail($sformatf("workload ran %0d cycles, limit %0d", run_cycles, WORKLOAD_LIMIT));
+    end
+    finish_run();
+  end
+
+endmodule
