@@ -214,14 +214,14 @@ def case_corners(directory):
         raise AssertionError("corners: one-pass estimate is not the coarse peak")
     if second.descriptor.fine_passes != 2 or len(second.fine_params) != 2:
         raise AssertionError("corners: fine field 3 did not run two fine passes")
-    if second.coarse_peak.tau != 2047 or second.fine_params[0].tau0 != 2047 - 64:
+    if second.coarse_peak.tau != 2047 or second.fine_params[0].tau0 != 2047 - model.LANES * 8:
         raise AssertionError("corners: coarse peak is not at tau 2047")
     if third.coarse_peak.tau != 2 or third.fine_params[0].tau0 != 0:
         raise AssertionError("corners: fine grid did not clamp at 0")
     expect(third, 2, -215, "corners clamp")
     if (fourth.coarse_peak.pass_index, fourth.coarse_peak.h) != (0, 0):
         raise AssertionError("corners: tie at 0 did not take the first coarse hypothesis")
-    if (fourth.estimate.pass_index, fourth.estimate.h, fourth.estimate.tau) != (2, 0, 92):
+    if (fourth.estimate.pass_index, fourth.estimate.h, fourth.estimate.tau) != (2, 0, 100 - model.LANES):
         raise AssertionError("corners: tie at 0 did not take the first fine hypothesis")
     if (outputs[0].data >> 32) & 0xFF != 3:
         raise AssertionError("corners: first estimate does not count three dropped packets")

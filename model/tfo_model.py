@@ -37,7 +37,9 @@ USERS = 4
 REF_WORDS = 64
 CHIPS_PER_WORD = 32
 WINDOW_WORDS = 3 + SAMPLES * 3 // 4
-SURFACE_WORDS_PER_PASS = 32
+SURFACE_BITS = 32 if LANES <= 8 else 16
+SURFACE_PER_WORD = 128 // SURFACE_BITS
+SURFACE_WORDS_PER_PASS = HYPS // SURFACE_PER_WORD
 
 TYPE_REFERENCE = 0x1
 TYPE_WINDOW = 0x2
@@ -340,8 +342,6 @@ def estimate_packet(result, seq, dropped):
 
 
 def dump_packet(result, seq):
-    if LANES != 8:
-        raise ModelError("the surface layout is defined for LANES = 8 only")
     descriptor = result.descriptor
     words = [
         TYPE_DUMP << 56
@@ -349,11 +349,14 @@ def dump_packet(result, seq):
         | descriptor.user << 46
         | descriptor.coarse_passes << 42
     ]
+
+    # Magnitudes above 8 lanes keep their upper 16 bits
+    shift = 32 - SURFACE_BITS
     for magnitudes in result.surface:
         for row in range(SURFACE_WORDS_PER_PASS):
             value = 0
-            for column in range(4):
-                value |= magnitudes[4 * row + column] << (32 * column)
+            for column in range(SURFACE_PER_WORD):
+                value |= (magnitudes[SURFACE_PER_WORD * row + column] >> shift) << (SURFACE_BITS * column)
             words.append(value & ALL_BITS)
             words.append(value >> 64)
     return [

@@ -325,13 +325,16 @@ def test_dump_layout():
     ))
 
     dump = words[5:]
-    assert len(dump) == 1 + 64
+    data_words = 2 * model.SURFACE_WORDS_PER_PASS
+    assert len(dump) == 1 + data_words
     assert dump[0].data == 0xD5 << 56 | 3 << 46 | 1 << 42
-    assert [word.last for word in dump] == [False] * 64 + [True]
+    assert [word.last for word in dump] == [False] * data_words + [True]
     surface = estimator.jobs[0].surface[0]
     assert dump[1].data == surface[1] << 32 | surface[0]
     assert dump[2].data == surface[3] << 32 | surface[2]
-    assert dump[1 + 2 * (model.LANES // 4)].data & 0xFFFFFFFF == surface[model.LANES] == 10
+    row, column = divmod(model.LANES, 4)
+    half = dump[1 + 2 * row + column // 2].data
+    assert (half >> (32 * (column % 2))) & 0xFFFFFFFF == surface[model.LANES] == 10
 
 
 # =====================================================================

@@ -6,7 +6,7 @@
 package tfo_pkg;
 
   // Sizing
-  localparam int LANES       = 8;
+  localparam int LANES       = 7;
   localparam int TILES       = 8;
   localparam int HYPS        = 16 * LANES;
   localparam int SAMPLES     = 2048;
