@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # =====================================================================
 
-include = "signoff/tfo_top.limits.toml"
+include = ["signoff/tfo_top.limits.toml", "signoff/tfo_top.bumps.toml"]
 design  = "designs/tfo_top.json"
 patience = 4
 
@@ -31,6 +31,19 @@ name = "tfo_tile"
 lef  = "build/tfo_tile/views/tfo_tile.lef"
 gds  = "build/tfo_tile/final/tfo_tile.gds"
 lib  = { slow = "build/tfo_tile/views/tfo_tile_ss.lib", typical = "build/tfo_tile/views/tfo_tile_tt.lib", fast = "build/tfo_tile/views/tfo_tile_ff.lib" }
+
+# ---------------------------------------------------------------------
+# Scan and BIST port budgets
+# ---------------------------------------------------------------------
+# The AXI ports take their budgets from the locked limits above; every
+# other port is held to 40% of its clock's period.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "mbist", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
 
 # ---------------------------------------------------------------------
 # Modes

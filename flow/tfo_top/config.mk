@@ -1,0 +1,79 @@
+# =====================================================================
+# config.mk
+# Synthesis and layout settings of tfo_top
+# =====================================================================
+
+export DESIGN_NAME       = tfo_top
+export RTL_FILES         = rtl/common/tfo_pkg.sv \
+                           $(filter-out %/tfo_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                           $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE          = constraints/tfo_top.func.sdc
+export SHIFT_SDC_FILE    = constraints/tfo_top.shift.sdc
+export MBIST_SDC_FILE    = constraints/tfo_top.mbist.sdc
+
+# ---------------------------------------------------------------------
+# Tile views
+# ---------------------------------------------------------------------
+# The tiles are hardened blocks, timed here by their Liberty views. The
+# tile flow writes these files, and a run may point them elsewhere.
+TILE_VIEW_DIR           ?= build/tfo_tile/views
+export TILE_LEF         ?= $(TILE_VIEW_DIR)/tfo_tile.lef
+export TILE_LIB_SS      ?= $(TILE_VIEW_DIR)/tfo_tile_ss.lib
+export TILE_LIB_TT      ?= $(TILE_VIEW_DIR)/tfo_tile_tt.lib
+export TILE_LIB_FF      ?= $(TILE_VIEW_DIR)/tfo_tile_ff.lib
+
+# ---------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------
+LIB_DIR                  = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS                  = RVT LVT SLVT
+
+# Macros come last, because the first library sets the time unit.
+export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF            = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                           $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                           $(abspath $(TILE_LEF))
+export LIB_FILES         = $(foreach vt,$(VT_TAGS), \
+                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                           $(LIB_DIR)/fakeram7_2048x39.lib \
+                           $(LIB_DIR)/fakeram_256x128.lib \
+                           $(abspath $(TILE_LIB_SS))
+
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+                           DFFASRHQNx1_* DHLx* DLLx*
+export SYNTH_DONT_USE    = SDF*
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+# The outline follows from the macros and the tile array; its margins
+# and channels are set in floorplan.tcl.
+export PLACE_SITE        = asap7sc7p5t
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE      = 25
+export MACRO_HALO        = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+# Chains 0 to 23 belong to the tiles and run through them to the ports.
+# The top's own flops form chains 24 to 26 on clk and 27 on s_axis_aclk.
+export SCAN_FLOP_CELL    = SDFHx1
+export SCAN_DOMAINS      = clk:24-26 s_axis_aclk:27
+export SCAN_CHAIN_MAX    = 2000
+export SCAN_TAIL_EXCLUDE = *stage1*
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY     = 0.60
