@@ -31,8 +31,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# test_mode hands rst_n and s_axis_aresetn straight to their domains, so
-# both resets are timed as synchronous inputs here.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

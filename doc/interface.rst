@@ -26,7 +26,7 @@ Port                   Dir   Width    Clock          Function
 ``s_axis_tlast``       in    1        s_axis_aclk    last word of an ingress packet
 ``clk``                in    1        --             main clock, 1.06 GHz
 ``rst_n``              in    1        async          main reset, active low
-``test_mode``          in    1        static         test mode (1 in mode ``shift``)
+``test_mode``          in    1        static         reserved, 1 in mode ``shift``
 ``scan_en``            in    1        static         scan shift enable
 ``scan_in``            in    N        clk / aclk     scan chain inputs
 ``scan_out``           out   N        clk / aclk     scan chain outputs
@@ -388,7 +388,7 @@ Reset               Minimum low time                            Clears
 
 ``rst_n`` alone clears every job, buffer, descriptor, surface, result and
 timestamp, and empties the ingress FIFO. The references are kept, since
-the SRAMs are not cleared. ``m_axis_tvalid`` is low from at most 3
+the SRAMs are not cleared. ``m_axis_tvalid`` is low from at most 8
 ``clk`` cycles after ``rst_n`` falls until the reset ends. Between the
 fall of ``rst_n`` and the fall of ``s_axis_tready``, at most 4 ingress
 words are accepted, and they are dropped with the packet that they

@@ -226,8 +226,15 @@ The split is derived from the first placed tile.
 domain. Both are asynchronous and active low, and each passes a
 two-stage ``tfo_reset_sync`` in its own domain. Every flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an
-asynchronous reset. In ``test_mode`` the synchronizer passes the port
-straight through, so that scan controls the reset.
+asynchronous reset. The synchronizers have no test bypass: their second
+stage is a scan flop, so scan controls each domain's reset, and in shift
+the scan enable selects the chain over the reset. ``test_mode`` is
+therefore reserved. It is held by case analysis in every mode and
+buffered to the tiles' pins, which keep their place in the pin order.
+
+The reset reaches the east logic (surface control and result
+transmitter) from the end of the spine's reset pipeline, one register
+per column, so no reset net crosses the die in one cycle.
 
 A synchronous reset acts only through a running clock. Reset therefore
 forces every clock gate's enable on, and the tile's port registers, its

@@ -17,7 +17,7 @@ module tfo_tb;
   localparam int  SCAN_CHAINS        = 28;
   localparam int  RESET_CLK_CYCLES   = 64;
   localparam int  RESET_ACLK_CYCLES  = 8;
-  localparam int  RESULT_DROP_CYCLES = 3;
+  localparam int  RESULT_DROP_CYCLES = 8;
   localparam int  WORDS_AFTER_RESET  = 4;
   localparam int  READY_DROP_ACLK    = 6;
   localparam int  INGRESS_READY_DROP_ACLK = 4;
@@ -44,6 +44,9 @@ module tfo_tb;
 
   localparam logic [7:0] ESTIMATE_TYPE = 8'hE5;
   localparam logic [7:0] DUMP_TYPE     = 8'hD5;
+
+  // Data words of one coarse pass in a surface dump, from the cases
+  int dump_pass_words = 0;
 
   // ===================================================================
   // Design
@@ -309,7 +312,19 @@ module tfo_tb;
       if (kind == ESTIMATE_TYPE) begin
         length = 5;
       end else if (kind == DUMP_TYPE) begin
-        length = 1 + 2 * tfo_pkg::SURF_WORDS * int'(out_store[out_used + position][45:42]);
+        // The dump's size follows the lane count, so it is taken from the
+        // first expected dump and held for every later one
+        length = 1;
+        while (position + length < count && !out_store[out_used + position + length - 1][64]) begin
+          length++;
+        end
+        if (dump_pass_words == 0 && out_store[out_used + position][45:42] != 4'd0) begin
+          dump_pass_words = (length - 1) / int'(out_store[out_used + position][45:42]);
+        end
+        if (length != 1 + dump_pass_words * int'(out_store[out_used + position][45:42])) begin
+          fail($sformatf("%s: dump at word %0d has %0d words, not %0d a pass", out_path, position + 1,
+                         length, dump_pass_words));
+        end
       end else begin
         fail($sformatf("%s: word %0d is no packet header", out_path, position + 1));
         return;
@@ -814,7 +829,7 @@ module tfo_tb;
       if (rx_type == ESTIMATE_TYPE) begin
         rx_length = 5;
       end else if (rx_type == DUMP_TYPE) begin
-        rx_length = 1 + 2 * tfo_pkg::SURF_WORDS * int'(data[45:42]);
+        rx_length = 1 + dump_pass_words * int'(data[45:42]);
       end else begin
         rx_length = 0;
         fail($sformatf("result packet of unknown type %h", rx_type));

@@ -11,7 +11,7 @@ module tfo_mbist (
   input  logic        mbist_enable,
   input  logic        mbist_start,
 
-  // Commands to every wrapper
+  // Commands to every wrapper, through the spine to the surfaces
   output logic        bist_select,
   output logic        bist_ce,
   output logic        bist_ce_small,
@@ -34,7 +34,11 @@ module tfo_mbist (
 
   localparam logic [10:0] LAST_ADDRESS = 11'd2047;
   localparam logic [2:0]  LAST_ELEMENT = 3'd5;
-  localparam logic [3:0]  DRAIN_CYCLES = 4'd10;
+
+  // A surface read passes 12 registers between the command register and
+  // the fail flags (four spine stages each way, the wrapper's command,
+  // the macro, the read data and the error), so the drain waits 16
+  localparam logic [4:0]  DRAIN_CYCLES = 5'd16;
 
   state_t      state;
   logic        start_sync;
@@ -50,7 +54,8 @@ module tfo_mbist (
   logic        read_value;
   logic        write_value;
   logic        element_end;
-  logic [3:0]  drain_count;
+  logic [4:0]  drain_count;
+  logic [4:0]  fail_flags;
 
   // ===================================================================
   // Start
@@ -121,7 +126,7 @@ module tfo_mbist (
     if (state != DRAIN) begin
       drain_count <= '0;
     end else begin
-      drain_count <= drain_count + 4'd1;
+      drain_count <= drain_count + 5'd1;
     end
   end
 
@@ -155,13 +160,26 @@ module tfo_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !mbist_enable || start_edge) begin
+      fail_flags <= '0;
+    end else if (state == RUN || state == DRAIN) begin
+      fail_flags <= fail_flags | bist_error;
+    end
+  end
+
+  // Port registers, with nothing between them and the west-edge ports
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mbist_enable || start_edge) begin
       mbist_done <= 1'b0;
-      mbist_fail <= '0;
     end else begin
       mbist_done <= state == DONE;
-      if (state == RUN || state == DRAIN) begin
-        mbist_fail <= mbist_fail | bist_error;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_fail <= '0;
+    end else begin
+      mbist_fail <= fail_flags;
     end
   end
 

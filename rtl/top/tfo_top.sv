@@ -53,14 +53,12 @@ module tfo_top
   tfo_reset_sync u_clk_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .test_mode   (test_mode),
     .sync_rst_n  (clk_port_rst_n)
   );
 
   tfo_reset_sync u_ingress_reset_sync (
     .clk         (s_axis_aclk),
     .async_rst_n (s_axis_aresetn),
-    .test_mode   (test_mode),
     .sync_rst_n  (ingress_port_rst_n)
   );
 
@@ -185,6 +183,12 @@ module tfo_top
   logic [HYP_W-1:0]      column_return_tag        [COLUMNS];
   logic [MAG_W-1:0]      column_return_data       [COLUMNS];
   logic [2:0]            column_status         [COLUMNS];
+  logic                  column_bist_select    [COLUMNS];
+  logic                  column_bist_ce        [COLUMNS];
+  logic                  column_bist_we        [COLUMNS];
+  logic [7:0]            column_bist_addr      [COLUMNS];
+  logic                  column_bist_data      [COLUMNS];
+  logic [1:0]            column_bist_error     [COLUMNS];
 
   // Tiles
   logic                  tile_peak_valid [TILES];
@@ -195,6 +199,7 @@ module tfo_top
   logic [MAG_W-1:0]      tile_res_mag    [TILES];
 
   // Surface and results
+  logic                  east_rst_n;
   logic                  summary_valid;
   logic                  summary_bank;
   logic                  summary_dump;
@@ -230,6 +235,7 @@ module tfo_top
   logic [10:0]           bist_addr;
   logic                  bist_data;
   logic [4:0]            bist_error;
+  logic [4:0]            sram_bist_error;
 
   // ===================================================================
   // Ingress
@@ -459,7 +465,19 @@ module tfo_top
     .return_tag        (column_return_tag[0]),
     .return_data       (column_return_data[0]),
     .east_status       (column_status[1]),
-    .west_status       (column_status[0])
+    .west_status       (column_status[0]),
+    .in_bist_select    (bist_select),
+    .in_bist_ce        (bist_ce_small),
+    .in_bist_we        (bist_we),
+    .in_bist_addr      (bist_addr[7:0]),
+    .in_bist_data      (bist_data),
+    .bist_select       (column_bist_select[0]),
+    .bist_ce           (column_bist_ce[0]),
+    .bist_we           (column_bist_we[0]),
+    .bist_addr         (column_bist_addr[0]),
+    .bist_data         (column_bist_data[0]),
+    .east_bist_error   (column_bist_error[1]),
+    .west_bist_error   (column_bist_error[0])
   );
 
   tfo_spine_stage u_spine_1 (
@@ -517,7 +535,19 @@ module tfo_top
     .return_tag        (column_return_tag[1]),
     .return_data       (column_return_data[1]),
     .east_status       (column_status[2]),
-    .west_status       (column_status[1])
+    .west_status       (column_status[1]),
+    .in_bist_select    (column_bist_select[0]),
+    .in_bist_ce        (column_bist_ce[0]),
+    .in_bist_we        (column_bist_we[0]),
+    .in_bist_addr      (column_bist_addr[0]),
+    .in_bist_data      (column_bist_data[0]),
+    .bist_select       (column_bist_select[1]),
+    .bist_ce           (column_bist_ce[1]),
+    .bist_we           (column_bist_we[1]),
+    .bist_addr         (column_bist_addr[1]),
+    .bist_data         (column_bist_data[1]),
+    .east_bist_error   (column_bist_error[2]),
+    .west_bist_error   (column_bist_error[1])
   );
 
   tfo_spine_stage u_spine_2 (
@@ -575,12 +605,26 @@ module tfo_top
     .return_tag        (column_return_tag[2]),
     .return_data       (column_return_data[2]),
     .east_status       (column_status[3]),
-    .west_status       (column_status[2])
+    .west_status       (column_status[2]),
+    .in_bist_select    (column_bist_select[1]),
+    .in_bist_ce        (column_bist_ce[1]),
+    .in_bist_we        (column_bist_we[1]),
+    .in_bist_addr      (column_bist_addr[1]),
+    .in_bist_data      (column_bist_data[1]),
+    .bist_select       (column_bist_select[2]),
+    .bist_ce           (column_bist_ce[2]),
+    .bist_we           (column_bist_we[2]),
+    .bist_addr         (column_bist_addr[2]),
+    .bist_data         (column_bist_data[2]),
+    .east_bist_error   (column_bist_error[3]),
+    .west_bist_error   (column_bist_error[2])
   );
 
-  // The east end sees a zero peak that is always present, so its own
-  // two tiles decide
-  tfo_spine_stage u_spine_3 (
+  // The east end has no compare input, so its own two tiles decide and
+  // its east peak ports are tied off
+  tfo_spine_stage #(
+    .EAST_END (1'b1)
+  ) u_spine_3 (
     .clk               (clk),
     .rst_in_n          (column_rst_n[2]),
     .rst_out_n         (column_rst_n[3]),
@@ -635,7 +679,19 @@ module tfo_top
     .return_tag        (column_return_tag[3]),
     .return_data       (column_return_data[3]),
     .east_status       (result_status),
-    .west_status       (column_status[3])
+    .west_status       (column_status[3]),
+    .in_bist_select    (column_bist_select[2]),
+    .in_bist_ce        (column_bist_ce[2]),
+    .in_bist_we        (column_bist_we[2]),
+    .in_bist_addr      (column_bist_addr[2]),
+    .in_bist_data      (column_bist_data[2]),
+    .bist_select       (column_bist_select[3]),
+    .bist_ce           (column_bist_ce[3]),
+    .bist_we           (column_bist_we[3]),
+    .bist_addr         (column_bist_addr[3]),
+    .bist_data         (column_bist_data[3]),
+    .east_bist_error   (sram_bist_error[4:3]),
+    .west_bist_error   (column_bist_error[3])
   );
 
   // ===================================================================
@@ -854,9 +910,16 @@ module tfo_top
   // Surface and results
   // ===================================================================
 
+  // The east logic lies about 550 um from the reset synchronizer. It takes
+  // its reset one register after the spine's last stage, which stands
+  // beside it, so that no reset wire crosses the die in one cycle.
+  always_ff @(posedge clk) begin
+    east_rst_n <= column_rst_n[COLUMNS-1];
+  end
+
   tfo_surface_ctrl u_surface_ctrl (
     .clk             (clk),
-    .rst_n           (func_rst_n),
+    .rst_n           (east_rst_n),
     .return_valid    (column_return_valid[COLUMNS-1]),
     .return_kind     (column_return_kind[COLUMNS-1]),
     .return_tag      (column_return_tag[COLUMNS-1]),
@@ -877,7 +940,7 @@ module tfo_top
 
   tfo_result_tx u_result_tx (
     .clk               (clk),
-    .rst_n             (func_rst_n),
+    .rst_n             (east_rst_n),
     .summary_valid     (summary_valid),
     .summary_bank      (summary_bank),
     .summary_dump      (summary_dump),
@@ -897,6 +960,9 @@ module tfo_top
   // ===================================================================
   // Memory BIST
   // ===================================================================
+
+  // Commands and errors of the surfaces travel along the spine
+  assign bist_error = {column_bist_error[0], sram_bist_error[2:0]};
 
   tfo_mbist u_mbist (
     .clk           (clk),
@@ -930,7 +996,7 @@ module tfo_top
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_data   (bist_data),
-    .bist_error  (bist_error[0])
+    .bist_error  (sram_bist_error[0])
   );
 
   tfo_sram_2048x39 u_capture_1 (
@@ -945,7 +1011,7 @@ module tfo_top
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_data   (bist_data),
-    .bist_error  (bist_error[1])
+    .bist_error  (sram_bist_error[1])
   );
 
   tfo_sram_256x128 u_reference (
@@ -960,7 +1026,7 @@ module tfo_top
     .bist_we     (bist_we),
     .bist_addr   (bist_addr[7:0]),
     .bist_data   (bist_data),
-    .bist_error  (bist_error[2])
+    .bist_error  (sram_bist_error[2])
   );
 
   tfo_sram_256x128 u_surface_0 (
@@ -970,12 +1036,12 @@ module tfo_top
     .addr        (surface_addr[0]),
     .write_data  (surface_write_data[0]),
     .read_data   (surface_read_data[0]),
-    .bist_select (bist_select),
-    .bist_ce     (bist_ce_small),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr[7:0]),
-    .bist_data   (bist_data),
-    .bist_error  (bist_error[3])
+    .bist_select (column_bist_select[COLUMNS-1]),
+    .bist_ce     (column_bist_ce[COLUMNS-1]),
+    .bist_we     (column_bist_we[COLUMNS-1]),
+    .bist_addr   (column_bist_addr[COLUMNS-1]),
+    .bist_data   (column_bist_data[COLUMNS-1]),
+    .bist_error  (sram_bist_error[3])
   );
 
   tfo_sram_256x128 u_surface_1 (
@@ -985,12 +1051,12 @@ module tfo_top
     .addr        (surface_addr[1]),
     .write_data  (surface_write_data[1]),
     .read_data   (surface_read_data[1]),
-    .bist_select (bist_select),
-    .bist_ce     (bist_ce_small),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr[7:0]),
-    .bist_data   (bist_data),
-    .bist_error  (bist_error[4])
+    .bist_select (column_bist_select[COLUMNS-1]),
+    .bist_ce     (column_bist_ce[COLUMNS-1]),
+    .bist_we     (column_bist_we[COLUMNS-1]),
+    .bist_addr   (column_bist_addr[COLUMNS-1]),
+    .bist_data   (column_bist_data[COLUMNS-1]),
+    .bist_error  (sram_bist_error[4])
   );
 
   // ===================================================================
