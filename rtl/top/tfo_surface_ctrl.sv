@@ -95,8 +95,10 @@ module tfo_surface_ctrl
   // Results arrive in h order, one a cycle, so a word is written when
   // its last slot is filled
   always_ff @(posedge clk) begin
-    if (result) begin
-      gather[result_slot*SURF_MAG_W +: SURF_MAG_W] <= return_data[MAG_W-1 -: SURF_MAG_W];
+    for (int slot = 0; slot < SURF_PER_WORD; slot++) begin
+      if (result && result_slot == 8'(slot)) begin
+        gather[slot*SURF_MAG_W +: SURF_MAG_W] <= return_data[MAG_W-1 -: SURF_MAG_W];
+      end
     end
   end
 
