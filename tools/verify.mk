@@ -1,0 +1,88 @@
+# =====================================================================
+# verify.mk
+# Scan shift and four-state reset simulations of the netlists
+# =====================================================================
+
+PYTHON             ?= python3
+SIM                ?= poppy
+VERIFY_DIR         ?= build/verify
+CELL_MODEL_DIR     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS        := tb/sram/fakeram7_2048x39.sv tb/sram/fakeram_256x128.sv
+
+TILE_SYNTH_NETLIST ?= build/tfo_tile/synth.v
+TILE_FINAL_NETLIST ?= build/tfo_tile/final/tfo_tile.v
+TOP_SYNTH_NETLIST  ?= build/tfo_top/synth.v
+TOP_FINAL_NETLIST  ?= build/tfo_top/final/tfo_top.v
+
+tile_netlist.synth  = $(TILE_SYNTH_NETLIST)
+tile_netlist.final  = $(TILE_FINAL_NETLIST)
+top_netlist.synth   = $(TOP_SYNTH_NETLIST)
+top_netlist.final   = $(TOP_FINAL_NETLIST)
+
+# Every run is four-state and zero-delay, since the routed netlists carry
+# no delays. A run that hangs is stopped and counts as a failure.
+VERIFY_THREADS     ?= 4
+VERIFY_TIMEOUT_S   ?= 1800
+SIM_OPTIONS         = --seed 1 --timescale 1ns/1ps -nospecify --threads $(VERIFY_THREADS)
+sim_run             = $(if $(CPUS),taskset -c $(CPUS)) timeout $(VERIFY_TIMEOUT_S) $(SIM) sim
+
+.PHONY: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
+        reset-sim-tile-synth reset-sim-tile-final reset-sim-top-synth reset-sim-top-final
+
+# ---------------------------------------------------------------------
+# Common steps
+# ---------------------------------------------------------------------
+# A missing input fails the check, as do the simulator's exit status and
+# a log without a verdict line.
+need_files = @for file in $(1); do \
+	  test -s $$file || { echo "$(2): FAIL, $$file is missing"; exit 1; }; \
+	done
+
+define run_bench
+	@echo "$(3): $(SIM) sim, bench $(2), in $(1)"
+	@start=$$(date +%s); status=0; \
+	$(sim_run) -f $(1)/sources.f --top $(2) $(SIM_OPTIONS) > $(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|scan:|reset:)' $(1)/sim.log | grep -v ' PASS, ' || true; \
+	echo "$(3): $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "$(3): FAIL, simulator status $$status, see $(1)/sim.log"; exit 1; fi; \
+	grep -E '^(scan|reset): PASS' $(1)/sim.log || { echo "$(3): FAIL, no verdict in $(1)/sim.log"; exit 1; }
+endef
+
+# ---------------------------------------------------------------------
+# Scan shift through every chain, routed netlists
+# ---------------------------------------------------------------------
+scan-sim-tile:
+	$(call need_files,$(TILE_FINAL_NETLIST),$@)
+	$(PYTHON) -B tb/scan/scan_chains.py --netlist $(TILE_FINAL_NETLIST) --top tfo_tile \
+	  --clock clk --models $(CELL_MODEL_DIR) --bench tb/scan/scan_tb.sv --out $(VERIFY_DIR)/scan_tile
+	$(call run_bench,$(VERIFY_DIR)/scan_tile,scan_tb,$@)
+
+# The tiles are hard macros at the top, so their routed netlist stands in
+# for the tile module.
+scan-sim-top:
+	$(call need_files,$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$@)
+	$(PYTHON) -B tb/scan/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top tfo_top \
+	  --block tfo_tile=$(TILE_FINAL_NETLIST) $(addprefix --macro ,$(SRAM_MODELS)) \
+	  --clock clk --clock s_axis_aclk --models $(CELL_MODEL_DIR) --bench tb/scan/scan_tb.sv \
+	  --out $(VERIFY_DIR)/scan_top
+	$(call run_bench,$(VERIFY_DIR)/scan_top,scan_tb,$@)
+
+# ---------------------------------------------------------------------
+# Four-state reset, synthesized and routed netlists
+# ---------------------------------------------------------------------
+reset-sim-tile: reset-sim-tile-synth reset-sim-tile-final
+reset-sim-top:  reset-sim-top-synth reset-sim-top-final
+
+reset-sim-tile-synth reset-sim-tile-final: reset-sim-tile-%:
+	$(call need_files,$(tile_netlist.$*),$@)
+	$(PYTHON) -B tb/netlist_sim.py --netlist $(tile_netlist.$*) --models $(CELL_MODEL_DIR) \
+	  --source tb/reset4/reset_tile_tb.sv --out $(VERIFY_DIR)/reset_tile_$*
+	$(call run_bench,$(VERIFY_DIR)/reset_tile_$*,reset_tile_tb,$@)
+
+# Each top netlist runs with the tile netlist of the same stage
+reset-sim-top-synth reset-sim-top-final: reset-sim-top-%:
+	$(call need_files,$(tile_netlist.$*) $(top_netlist.$*),$@)
+	$(PYTHON) -B tb/netlist_sim.py --netlist $(tile_netlist.$*) --netlist $(top_netlist.$*) \
+	  --models $(CELL_MODEL_DIR) $(addprefix --source ,$(SRAM_MODELS)) \
+	  --source tb/reset4/reset_top_tb.sv --out $(VERIFY_DIR)/reset_top_$*
+	$(call run_bench,$(VERIFY_DIR)/reset_top_$*,reset_top_tb,$@)
