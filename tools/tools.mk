@@ -23,12 +23,21 @@ PNR_THREADS    ?= 4
 PNR_RUN         = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION    := $(shell $(PNR) -version 2>/dev/null)
 
+# Detailed routing may take twice the threads of the other steps
+ROUTE_THREADS  ?= 8
+PNR_ROUTE_RUN   = $(PNR) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
 # Hooks hold the router's own commands, which the flow sources by step
 export PNR_HOOK_DIR := $(CURDIR)/tools/hooks
 
 # The scan enable is under case analysis in every mode, and the router
 # leaves such a port's net unbuffered unless told
 export REPAIR_DESIGN_ARGS := -case_ports
+
+# The tree builder's own limits: clock-pin slew aimed under the limit at
+# the slow corner, and skew held so that port registers stay near the
+# mean arrival that the port budgets count from
+export CTS_ARGS := -max_slew 48 -max_skew 25
 
 # ---------------------------------------------------------------------
 # Simulation and equivalence
