@@ -12,19 +12,21 @@ include tools/tools.mk
 
 PYTHON                ?= python3
 PICTURE               ?= openroad
+KLAYOUT_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 export SDC_HELPER_DIR ?= /opt/signoff
 
 # ---------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------
-TILE_STAGES = synth floorplan place ci picture
+TILE_STAGES = synth floorplan place ci picture cts route gds views clock-slew eco equiv
 
 .PHONY: $(addsuffix -tile,$(TILE_STAGES))
 $(addsuffix -tile,$(TILE_STAGES)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(@:-tile=)
 
 -include flow/tfo_top/top.mk
+include ci.mk
 
 # ---------------------------------------------------------------------
 # Stages of one block
@@ -39,6 +41,8 @@ LOG_DIR            := $(BLOCK_DIR)/logs
 export RESULTS_DIR := $(abspath $(BLOCK_DIR))
 export SYNTH_DIR   := $(RESULTS_DIR)
 
+include tools/equiv.mk
+
 FLOW_LIB    := $(addprefix flow/lib/,setup.tcl pins.tcl scan.tcl report.tcl)
 FLOW_HOOKS  := $(sort $(wildcard tools/hooks/*.tcl))
 LAYOUT_VARS := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES DONT_USE_CELLS \
@@ -47,9 +51,12 @@ FLOOR_VARS  := SCAN_AREA_FACTOR TREE_AREA_FACTOR CORE_UTILIZATION CORE_ASPECT_RA
                CORE_MARGIN PLACE_SITE TAP_CELL_NAME TAP_DISTANCE PIN_EDGE PIN_LAYER \
                PIN_SPAN SCAN_FLOP_CELL
 PLACE_VARS  := PLACE_DENSITY SCAN_CHAINS SCAN_CHAIN_MAX SCAN_TAIL_EXCLUDE
+CTS_VARS    := CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+               CTS_CLUSTER_DIAMETER CTS_ARGS SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS  := FILL_CELLS PHYSICAL_CELLS RCX_RULES SETUP_MARGIN HOLD_MARGIN
 
 values   = $(foreach name,$(1),$(name)=$($(name)))
-timed    = /usr/bin/time -f '%e s, %M kB' -o $(LOG_DIR)/$(1).time
+timed    = $(if $(CPUS),taskset -c $(CPUS)) /usr/bin/time -f '%e s, %M kB' -o $(LOG_DIR)/$(1).time
 logged   = > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when
@@ -60,11 +67,18 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: synth floorplan place ci picture FORCE
+.PHONY: synth floorplan place ci picture cts route gds views clock-slew eco FORCE
+FINAL      := $(BLOCK_DIR)/final/$(DESIGN_NAME)
+VIEWS      := $(BLOCK_DIR)/views/$(DESIGN_NAME)
+
 synth:     $(BLOCK_DIR)/synth.v
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place:     $(BLOCK_DIR)/placed.odb
 picture:   $(BLOCK_DIR)/placed.png
+cts:       $(BLOCK_DIR)/cts.odb
+route:     $(FINAL).odb
+gds:       $(FINAL).gds
+views:     $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # Synthesis
 $(STAMP_DIR)/synth: FORCE
@@ -89,7 +103,59 @@ $(STAMP_DIR)/place: $(BLOCK_DIR)/floorplan.odb FORCE
 $(BLOCK_DIR)/placed.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
 	$(call timed,place) $(PNR_RUN) flow/$(BLOCK)/place.tcl $(call logged,place)
-	@grep -A4 '^Setup at SS' $(BLOCK_DIR)/reports/place_summary.txt || true
+	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/place_summary.txt || true
+
+# Clock tree, repair at the slow and fast corners, legal placement
+$(STAMP_DIR)/cts: $(BLOCK_DIR)/placed.odb FORCE
+	$(call stamp,$(BLOCK_DIR)/placed.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/cts.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(CTS_VARS)))
+
+$(BLOCK_DIR)/cts.odb: $(STAMP_DIR)/cts
+	@mkdir -p $(LOG_DIR)
+	$(call timed,cts) $(PNR_RUN) flow/$(BLOCK)/cts.tcl $(call logged,cts)
+	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/cts_summary.txt || true
+
+# Global and detailed routing, fill and the final netlist
+$(STAMP_DIR)/route: $(BLOCK_DIR)/cts.odb FORCE
+	$(call stamp,$(BLOCK_DIR)/cts.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(ROUTE_VARS)))
+
+$(FINAL).odb: $(STAMP_DIR)/route
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(call timed,route) $(PNR_ROUTE_RUN) flow/$(BLOCK)/route.tcl $(call logged,route)
+	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/final_summary.txt || true
+
+# GDS from the final DEF and the kit's cell layouts
+$(FINAL).gds: $(FINAL).odb flow/lib/gds.py
+	$(call timed,gds) $(KLAYOUT_PYTHON) flow/lib/gds.py --def $(FINAL).def \
+	  --lef $(TECH_LEF) $(SC_LEF) --cells $(CELL_GDS) --out $@ $(call logged,gds)
+
+# Abstract and timing views for the level above, each in a session of its own
+$(VIEWS).lef: $(FINAL).odb flow/$(BLOCK)/views.tcl
+	@mkdir -p $(@D)
+	$(call timed,views_lef) env VIEW=lef $(PNR_RUN) flow/$(BLOCK)/views.tcl $(call logged,views_lef)
+
+$(VIEWS)_%.lib: $(FINAL).odb flow/$(BLOCK)/views.tcl $(SDC_FILE)
+	@mkdir -p $(@D)
+	$(call timed,views_$*) env VIEW=$* $(PNR_RUN) flow/$(BLOCK)/views.tcl $(call logged,views_$*)
+
+# Slew at every pin of the clock tree, each mode at every corner
+clock-slew: $(FINAL).odb
+	@status=0; \
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(LOG_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(PNR_RUN) flow/lib/clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(FAIL|clock slew):' $$log || { echo "clock slew: no verdict in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# Scripted repair on the routed layout
+eco: $(FINAL).odb
+	@mkdir -p $(LOG_DIR) $(BLOCK_DIR)/eco
+	$(call timed,eco) $(PNR_ROUTE_RUN) flow/$(BLOCK)/eco.tcl $(call logged,eco)
+	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/eco_summary.txt || true
 
 # Checks held on every landing, in each mode's constraints
 ci: $(BLOCK_DIR)/placed.odb

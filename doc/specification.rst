@@ -217,7 +217,34 @@ Ports                                         Clock            Input     Output
 5.3 Tile port budgets
 ---------------------
 
-The split is derived from the first placed tile.
+Every tile port except ``scan_en`` and ``test_mode`` is registered inside
+the tile and driven or received by a register of the top's spine stage,
+so each transfer has one ``clk`` period (943.4 ps) shared by the two
+levels. Budgets count from the mean clock arrival at the tile's
+registers, and the top's tree is balanced to that arrival.
+
+The top takes 60% of the period in both directions. Its input path is
+the spine register's clock-to-output (about 110 ps for SDFHx1 at SS)
+and up to 70 um of buffered wire to the farthest pin. Its output path
+runs from the pin through the compare node of ``tfo_spine_stage`` into
+the spine register. The tile keeps 943.4 - 566 - 28 = 349 ps for the
+path from pin to register and from register to pin, which is ample
+because the port registers are placed by the pins. The minimum input
+delay of 20 ps lies below the spine flop's fastest clock-to-output
+(about 35 ps at FF).
+
+The budgets in the following table are in ps. Inputs are driven by
+``BUFx2_ASAP7_75t_R``, outputs are loaded with 4 fF and held to a 100 ps
+transition.
+
+=====================================  =========  =========  ==========  ==========
+Ports                                  Input max  Input min  Output max  Output min
+=====================================  =========  =========  ==========  ==========
+``rst_n``, ``tile_id``, ``bc_*``,      566        20         566         0
+``rt_*``, scan (func)
+All data ports (shift, 5 ns)           3000       20         3000        0
+``scan_en``, ``test_mode`` (shift)     3000       20         --          --
+=====================================  =========  =========  ==========  ==========
 
 5.4 Resets
 ----------

@@ -10,7 +10,7 @@ design  = "designs/tfo_tile.json"
 # Built views
 # ---------------------------------------------------------------------
 [files]
-synth = "build/tfo_tile/synth/tfo_tile.v"
+synth = "build/tfo_tile/synth.v"
 def   = "build/tfo_tile/final/tfo_tile.def"
 gds   = "build/tfo_tile/final/tfo_tile.gds"
 
@@ -33,3 +33,40 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rt_peak_hyp[3]", "rt_res_hyp[3]"]
+reason = "bit 3 of a hypothesis holds the top bit of the delay index d, which is 0 while LANES is 8 or less (TFO Estimator Interface Specification, section 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is declared at the tile's port for the top's scan wiring and read by no tile logic, since the tile has no reset synchronizer to bypass and its clock gates take scan_en (TFO Estimator Specification, section 6)"
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+# Every tile port is registered at both ends, and the top's spine stage
+# takes 60% of the period on each side (TFO Estimator Specification,
+# section 5.3). The tile's own limits need not be locked.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"

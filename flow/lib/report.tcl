@@ -55,9 +55,11 @@ proc report_stage {stage {title ""}} {
   set cells   [dict get $figures cells]
 
   set file [open [report_file ${stage}_summary.txt] w]
-  puts $file "Setup at SS, $title"
-  puts $file [format "  WNS            %10.1f ps" [worst_slack -max]]
-  puts $file [format "  TNS            %10.1f ps" [total_negative_slack -max]]
+  puts $file "Slack, $title"
+  puts $file [format "  setup WNS      %10.1f ps" [worst_slack -max]]
+  puts $file [format "  setup TNS      %10.1f ps" [total_negative_slack -max]]
+  puts $file [format "  hold WNS       %10.1f ps" [worst_slack -min]]
+  puts $file [format "  hold TNS       %10.1f ps" [total_negative_slack -min]]
   puts $file [format "  cells          %10d" $cells]
   puts $file [format "  flops          %10d" [dict get $figures flops]]
   puts $file [format "  buffers        %10d" [dict get $figures buffers]]
@@ -75,6 +77,8 @@ proc report_stage {stage {title ""}} {
     > [report_file ${stage}_ends.txt]
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
     > [report_file ${stage}_paths.txt]
+  report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    > [report_file ${stage}_hold_paths.txt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [report_file ${stage}_limits.txt]
   return $figures

@@ -20,13 +20,26 @@ proc run_hook {name} {
 # ---------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------
-proc read_libraries {} {
+# With corners named, each reads its own Liberty files (LIB_FILES_SS and
+# so on). Corners must be defined before the first library is read.
+proc read_libraries {{corners {}}} {
+  if {[llength $corners]} {
+    define_corners {*}$corners
+  }
   read_lef $::env(TECH_LEF)
   foreach lef $::env(SC_LEF) {
     read_lef $lef
   }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  foreach corner $corners {
+    foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

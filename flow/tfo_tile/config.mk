@@ -20,12 +20,18 @@ export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF            = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export LIB_FILES         = $(foreach vt,$(VT_TAGS), \
-                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+corner_libs              = $(foreach vt,$(VT_TAGS), \
+                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIB_FILES         = $(call corner_libs,SS)
+export LIB_FILES_SS      = $(LIB_FILES)
+export LIB_FILES_TT      = $(call corner_libs,TT)
+export LIB_FILES_FF      = $(call corner_libs,FF)
 
 # Flip-flops without a scan twin, latches and the narrow cells that
 # crowd pin access stay out everywhere. Scan flops come only from the
@@ -72,3 +78,37 @@ export SCAN_TAIL_EXCLUDE = *stage1*
 # Placement
 # ---------------------------------------------------------------------
 export PLACE_DENSITY     = 0.62
+
+# ---------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------
+export CLOCK_SLEW_LIMIT     = 60
+export CLOCK_WIRE_LAYER     = M5
+export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 10
+
+# ---------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------
+# Each threshold flavour needs its own fill, which keeps its implant whole
+FILL_MASTERS                = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS           = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+# Cells without logic, which the final netlist leaves out
+export PHYSICAL_CELLS       = $(FILL_CELLS) $(TAP_CELL_NAME)
+export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
+export CELL_GDS             = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+export VIEW_CORNERS         = ss tt ff
+
+# ---------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------
+# Parasitics of the last whole sign-off run, one file for each corner
+export ECO_SPEF_DIR         = build/signoff/tfo_tile/parasitics

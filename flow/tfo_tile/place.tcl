@@ -17,6 +17,10 @@ set_layers
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_MAX) scan_in scan_out $::env(SCAN_TAIL_EXCLUDE)
 
+# Some inputs reach gates ahead of their port registers, and every port
+# must meet a buffer first, so each input gets one at its pin
+buffer_ports -inputs
+
 # ---------------------------------------------------------------------
 # Timed placement
 # ---------------------------------------------------------------------

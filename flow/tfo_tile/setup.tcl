@@ -8,4 +8,8 @@ foreach part {setup pins scan report} {
   source [file join $flow_lib $part.tcl]
 }
 
-read_libraries
+# A stage that times several corners names them before sourcing this file
+if {![info exists corners]} {
+  set corners {}
+}
+read_libraries $corners

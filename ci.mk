@@ -1,0 +1,52 @@
+# =====================================================================
+# ci.mk
+# Checks run on every landing
+# =====================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_DIR       := build/ci
+
+# The block makes have a ci target of their own
+ifndef BLOCK
+
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-flow-tile ci-equiv-tile ci-early-tile ci-early-top
+
+ci: ci-model ci-function-top ci-function-tile ci-flow-tile ci-equiv-tile ci-early-tile ci-early-top
+	@echo "ci: every check passed"
+
+# ---------------------------------------------------------------------
+# Reference model
+# ---------------------------------------------------------------------
+ci-model:
+	$(PYTHON) -m pytest -q tests
+
+# ---------------------------------------------------------------------
+# Lock, design rules, bench and mutants of both levels
+# ---------------------------------------------------------------------
+ci-function-top:
+	$(SIGNOFF) run signoff/tfo_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_top
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/tfo_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_tile
+
+# ---------------------------------------------------------------------
+# Tile flow to placement, with its landing checks
+# ---------------------------------------------------------------------
+ci-flow-tile:
+	$(MAKE) --no-print-directory ci-tile
+
+ci-equiv-tile: ci-flow-tile
+	$(MAKE) --no-print-directory equiv-tile
+
+# ---------------------------------------------------------------------
+# Constraints and taps before routing
+# ---------------------------------------------------------------------
+ci-early-tile: ci-flow-tile
+	$(SIGNOFF) run signoff/tfo_tile.toml --early build/tfo_tile/placed.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_tile
+
+ci-early-top:
+	$(MAKE) --no-print-directory synth-top
+	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
+
+endif
