@@ -27,6 +27,7 @@ $(addsuffix -tile,$(TILE_STAGES)):
 
 -include flow/tfo_top/top.mk
 include ci.mk
+include tools/verify.mk
 
 # ---------------------------------------------------------------------
 # Stages of one block
