@@ -12,8 +12,8 @@ EQUIV_WALL_S ?= 1200
 EQUIV_CLOCKS ?= clk
 comma       := ,
 quoted_list  = $(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))
-space       :=
-space       +=
+empty       :=
+space       := $(empty) $(empty)
 
 .PHONY: equiv
 equiv: $(BLOCK_DIR)/placed.odb
