@@ -598,6 +598,37 @@ module tfo_tb;
     send_case(slot, 0, -1.0, aborted);
   endtask
 
+  // Send one packet of a case, counted from 0
+  task automatic send_packet(input int slot, input int index);
+    int position;
+    int stop;
+    bit aborted;
+    position = case_in_base[slot];
+    stop     = position + case_in_count[slot];
+    for (int skip = 0; skip < index && position < stop; skip++) begin
+      position = position + packet_length(position, stop);
+    end
+    if (position >= stop) begin
+      fail($sformatf("case slot %0d has no packet %0d", slot, index));
+      return;
+    end
+    send_words(position, packet_length(position, stop), -1.0, aborted);
+  endtask
+
+  function automatic int packet_count(input int slot);
+    int position;
+    int stop;
+    int count;
+    position = case_in_base[slot];
+    stop     = position + case_in_count[slot];
+    count    = 0;
+    while (position < stop) begin
+      position = position + packet_length(position, stop);
+      count++;
+    end
+    return count;
+  endfunction
+
   // ===================================================================
   // Ingress checks
   // ===================================================================
@@ -659,7 +690,12 @@ module tfo_tb;
   int stall_longest;
   int stall_left;
   bit result_hold;
+  int hold_after_words;
+  bit last_word_stall;
+  bit last_word_stalled;
 
+  // With last_word_stall, the last word of every packet waits one cycle,
+  // so that the word behind it is offered against a full output register
   initial begin
     wait (clocks_on);
     forever begin
@@ -670,7 +706,11 @@ module tfo_tb;
       end else if (stall_left > 0) begin
         stall_left--;
         m_axis_tready = 1'b0;
+      end else if (last_word_stall && !last_word_stalled && m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1) begin
+        last_word_stalled = 1;
+        m_axis_tready     = 1'b0;
       end else begin
+        last_word_stalled = 0;
         result_random = next_random(result_random);
         if (stall_percent > 0 && int'(result_random % 100) < stall_percent) begin
           result_random = next_random(result_random);
@@ -708,15 +748,18 @@ module tfo_tb;
   int          expected_index;
   int unsigned job_seq;
   logic [7:0]  dump_seq;
+  logic [7:0]  last_dropped;
   bit          end_known;
   logic [31:0] previous_end_ts;
 
-  // Expectations of one case; the first estimate may count up to
-  // dropped_slack more packets, for packets cut by a reset before it
-  task automatic expect_case(input int slot, input int dropped_slack);
+  // Expectations of one case. Its first estimate counts dropped_low to
+  // dropped_high more packets than the model, for packets cut by resets
+  // before it.
+  task automatic expect_case_dropped(input int slot, input int dropped_low, input int dropped_high);
     expected_t entry;
     int        index;
     bit        first;
+    int        low;
     int        high;
     index = 0;
     first = 1;
@@ -727,13 +770,19 @@ module tfo_tb;
       entry.dropped_low  = entry.data[39:32];
       entry.dropped_high = entry.data[39:32];
       if (index == 0 && entry.data[63:56] == ESTIMATE_TYPE && first) begin
-        high = int'(entry.data[39:32]) + dropped_slack;
+        low  = int'(entry.data[39:32]) + dropped_low;
+        high = int'(entry.data[39:32]) + dropped_high;
+        entry.dropped_low  = (low > 255) ? 8'd255 : 8'(low);
         entry.dropped_high = (high > 255) ? 8'd255 : 8'(high);
         first = 0;
       end
       expected_queue.push_back(entry);
       index = entry.last ? 0 : index + 1;
     end
+  endtask
+
+  task automatic expect_case(input int slot, input int dropped_slack);
+    expect_case_dropped(slot, 0, dropped_slack);
   endtask
 
   task automatic check_estimate();
@@ -858,7 +907,8 @@ module tfo_tb;
           fail($sformatf("estimate dropped %0d, expected %0d to %0d",
                          data[39:32], entry.dropped_low, entry.dropped_high));
         end
-        dump_seq = job_seq[7:0];
+        dump_seq     = job_seq[7:0];
+        last_dropped = data[39:32];
         job_seq++;
       end
       if (expected_index == 0 && entry.data[63:56] == DUMP_TYPE) begin
@@ -869,9 +919,16 @@ module tfo_tb;
       end
       if (((data ^ entry.data) & mask) !== 64'h0 || last !== entry.last) begin
         fail($sformatf("result word %0d of packet %h: expected %h last %0d, seen %h last %0d, mask %h",
-                       expected_index, entry.data[63:56], entry.data, entry.last, data, last, mask));
+                       expected_index, rx_type, entry.data, entry.last, data, last, mask));
       end
       expected_index = entry.last ? 0 : expected_index + 1;
+    end
+
+    if (hold_after_words > 0) begin
+      hold_after_words--;
+      if (hold_after_words == 0) begin
+        result_hold = 1;
+      end
     end
 
     if (last || (rx_length != 0 && rx_index == rx_length - 1)) begin
@@ -976,6 +1033,7 @@ module tfo_tb;
 
     // Ready in the first cycle after rst_n; after an ingress reset alone
     // the sink raises it at its own time, to avoid racing a waiting word
+    hold_after_words = 0;
     if (result_hold) begin
       result_hold = 0;
       if (core) begin
@@ -1082,12 +1140,14 @@ module tfo_tb;
     int         window;
     int         short_results;
     int         corners;
+    int         directed;
     int         other;
     logic [1:0] user;
     load_case("short_ref", 0, reference);
     load_case("short_win", 0, window);
     load_results("short", short_results);
     load_case("corners", 1, corners);
+    load_case("directed", 1, directed);
 
     // Reference write to another user while the job runs
     user = in_store[case_in_base[window]][27:26];
@@ -1101,15 +1161,21 @@ module tfo_tb;
     expect_case(corners, 0);
     send(corners);
     wait_results(40000 + 4 * case_in_count[corners] * 9);
+
+    // Drops up to saturation, then a job on the reference left by corners
+    expect_case(directed, 0);
+    send(directed);
+    wait_results(40000);
   endtask
 
   task automatic test_backpressure();
     int estimate;
     bit aborted;
     load_case("estimate", 1, estimate);
-    gap_percent   = 20;
-    stall_percent = 10;
-    stall_longest = 24;
+    gap_percent     = 20;
+    stall_percent   = 10;
+    stall_longest   = 24;
+    last_word_stall = 1;
     for (int job = 0; job < 3; job++) begin
       expect_case(estimate, 0);
     end
@@ -1145,11 +1211,11 @@ module tfo_tb;
     wait (tx_total >= start_total + words);
   endtask
 
-  // Cut a packet with the chosen resets at one of its words, then send
-  // the window again, with an access in the first cycle after the reset
+  // Cut a packet with the chosen resets at one of its words. The source
+  // goes on with the packet through rst_n alone and ends it at an
+  // ingress reset, so a word is on offer as the reset ends.
   task automatic reset_in_packet(input int cut_slot, input int words, input real offset_ns,
-                                 input bit core, input bit ingress,
-                                 input int window, input int results);
+                                 input bit core, input bit ingress);
     int start_total;
     start_total = tx_total;
     fork
@@ -1160,44 +1226,81 @@ module tfo_tb;
         pulse_reset(core, ingress);
       end
     join
-    expect_case(results, 1);
-    send(window);
-    wait_results(20000);
+  endtask
+
+  // After each sweep point the decoder must take the next packet, a
+  // rewrite of one reference word. Every rewrite shows in the results of
+  // the last job, which is checked against the model at the end.
+  task automatic reset_sweep(input int cut_slot, input bit core, input bit ingress,
+                             input int patch_slot, inout int patches_sent);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      note($sformatf("sweep step %0d", step));
+      reset_in_packet(cut_slot, 10 + step, sweep_offset(step), core, ingress);
+      send_packet(patch_slot, patches_sent);
+      patches_sent++;
+    end
+  endtask
+
+  task automatic finish_patches(input int patch_slot, inout int patches_sent);
+    while (patches_sent < packet_count(patch_slot)) begin
+      send_packet(patch_slot, patches_sent);
+      patches_sent++;
+    end
   endtask
 
   task automatic test_reset_core();
     int reference;
     int window;
     int short_results;
+    int patch;
+    int cut;
+    int final_window;
+    int patches_sent;
     load_case("short_ref", 0, reference);
     load_case("short_win", 0, window);
     load_results("short", short_results);
+    load_case("reset_patch", 0, patch);
+    load_case("reset_cut", 0, cut);
+    load_case("reset_win", 1, final_window);
+    patches_sent = 0;
     send(reference);
 
-    // The reference loaded before must survive
+    // Sample words after the cut must not reach the reference, which
+    // must also survive the reset
     note("rst_n at word 700 of a window");
-    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 0, window, short_results);
+    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 0);
 
-    note("rst_n with an estimate held on m_axis and a packet open");
-    result_hold = 1;
+    note("rst_n with the last estimate word held on m_axis and a packet open");
+    expect_case(short_results, 1);
+    hold_after_words = 4;
     send(window);
-    wait (m_axis_tvalid === 1'b1);
+    wait (result_hold);
     repeat (40) @(posedge clk);
-    reset_in_packet(reference, 30, draw(8138) / 1000.0, 1, 0, window, short_results);
+    reset_in_packet(cut, 30, draw(8138) / 1000.0, 1, 0);
+    send_packet(patch, patches_sent);
+    patches_sent++;
 
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
-      note($sformatf("rst_n sweep, step %0d", step));
-      reset_in_packet(reference, 10 + step, sweep_offset(step), 1, 0, window, short_results);
-    end
+    reset_sweep(cut, 1, 0, patch, patches_sent);
+    finish_patches(patch, patches_sent);
+    expect_case(final_window, 1);
+    send(final_window);
+    wait_results(20000);
   endtask
 
   task automatic test_reset_ingress();
     int reference;
     int window;
     int short_results;
+    int patch;
+    int final_window;
+    int patches_sent;
+    int cut_count;
     load_case("short_ref", 0, reference);
     load_case("short_win", 0, window);
     load_results("short", short_results);
+    load_case("reset_patch", 0, patch);
+    load_case("reset_win", 1, final_window);
+    patches_sent = 0;
 
     // The job running at the reset continues, and its result waits on
     // m_axis meanwhile; it may count the aborted window as dropped
@@ -1206,30 +1309,47 @@ module tfo_tb;
     expect_case(short_results, 1);
     send(reference);
     send(window);
-    reset_in_packet(window, 120, draw(8138) / 1000.0, 0, 1, window, short_results);
+    reset_in_packet(window, 120, draw(8138) / 1000.0, 0, 1);
+    send_packet(patch, patches_sent);
+    patches_sent++;
+    wait_results(20000);
 
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
-      note($sformatf("s_axis_aresetn sweep, step %0d", step));
-      reset_in_packet(window, 10 + step, sweep_offset(step), 0, 1, window, short_results);
-    end
+    // Every window cut by the reset counts as dropped, and the clk domain
+    // carries its count on to the last estimate
+    reset_sweep(window, 0, 1, patch, patches_sent);
+    finish_patches(patch, patches_sent);
+    cut_count = SWEEP_STEPS + 1 - int'(last_dropped);
+    expect_case_dropped(final_window, cut_count, cut_count);
+    send(final_window);
+    wait_results(20000);
   endtask
 
   task automatic test_reset_both();
     int reference;
     int window;
     int short_results;
+    int patch;
+    int final_window;
+    int patches_sent;
     load_case("short_ref", 0, reference);
     load_case("short_win", 0, window);
     load_results("short", short_results);
+    load_case("reset_patch", 0, patch);
+    load_case("reset_win", 1, final_window);
+    patches_sent = 0;
     send(reference);
 
     note("both resets at word 700 of a window");
-    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 1, window, short_results);
+    reset_in_packet(window, 700, draw(8138) / 1000.0, 1, 1);
+    expect_case(short_results, 1);
+    send(window);
+    wait_results(20000);
 
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
-      note($sformatf("both resets sweep, step %0d", step));
-      reset_in_packet(window, 10 + step, sweep_offset(step), 1, 1, window, short_results);
-    end
+    reset_sweep(window, 1, 1, patch, patches_sent);
+    finish_patches(patch, patches_sent);
+    expect_case(final_window, 1);
+    send(final_window);
+    wait_results(20000);
   endtask
 
   task automatic test_mbist();
@@ -1424,6 +1544,9 @@ module tfo_tb;
     stall_longest        = 1;
     stall_left           = 0;
     result_hold          = 0;
+    hold_after_words     = 0;
+    last_word_stall      = 0;
+    last_word_stalled    = 0;
     result_blocked_edges = 0;
     function_edges       = 0;
     stall_cycles         = 0;
@@ -1435,6 +1558,7 @@ module tfo_tb;
     expected_index       = 0;
     job_seq              = 0;
     dump_seq             = 8'h00;
+    last_dropped         = 8'h00;
     end_known            = 0;
     previous_end_ts      = 0;
 
@@ -1462,6 +1586,9 @@ module tfo_tb;
       "corners":       watchdog_cycles = 400000;
       "backpressure":  watchdog_cycles = 150000;
       "workload":      watchdog_cycles = WORKLOAD_LIMIT + 10000;
+      "reset_core":    watchdog_cycles = 150000;
+      "reset_ingress": watchdog_cycles = 150000;
+      "reset_both":    watchdog_cycles = 150000;
       default:         watchdog_cycles = 400000;
     endcase
     watchdog_on = 1;
