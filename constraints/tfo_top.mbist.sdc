@@ -16,6 +16,9 @@ create_clock -name s_axis_aclk -period $aclk_period [get_ports s_axis_aclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Every pin of the clock tree, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -18,6 +18,9 @@ create_clock -name s_axis_aclk -period $period [get_ports s_axis_aclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Every pin of the clock tree, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -31,6 +34,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
+# Scan shift holds test_mode and scan_en high.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -49,7 +53,7 @@ set output_max [expr {$test_share * $period}]
 # ---------------------------------------------------------------------
 # Ports on s_axis_aclk
 # ---------------------------------------------------------------------
-set aclk_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_aresetn scan_in[27]}]
+set aclk_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast scan_in[27]}]
 set aclk_outputs [get_ports {s_axis_tready scan_out[27]}]
 set outside [at_mean_arrival s_axis_aclk]
 
@@ -70,7 +74,7 @@ for {set chain 0} {$chain < 27} {incr chain} {
 set clk_scan_in  [lmap chain $clk_chains { string cat "scan_in\[$chain\]" }]
 set clk_scan_out [lmap chain $clk_chains { string cat "scan_out\[$chain\]" }]
 
-set clk_inputs  [get_ports [concat {m_axis_tready rst_n} $clk_scan_in]]
+set clk_inputs  [get_ports [concat {m_axis_tready} $clk_scan_in]]
 set clk_outputs [get_ports [concat {m_axis_tdata[*] m_axis_tvalid m_axis_tlast mbist_done mbist_fail[*]} $clk_scan_out]]
 set outside [at_mean_arrival clk]
 
@@ -84,14 +88,16 @@ set_output_delay {*}$outside -min 0           $clk_outputs
 # ---------------------------------------------------------------------
 # The input delay only names the clock that the bound below reports
 # against.
-set bist_inputs [get_ports {mbist_en mbist_start}]
-set_input_delay {*}$outside 0 $bist_inputs
+set clk_async_inputs  [get_ports {rst_n mbist_en mbist_start}]
+set aclk_async_inputs [get_ports s_axis_aresetn]
+set_input_delay {*}$outside 0 $clk_async_inputs
+set_input_delay {*}[at_mean_arrival s_axis_aclk] 0 $aclk_async_inputs
 
-# mbist_en and mbist_start enter two-stage synchronizers and have no
-# timing relation to either clock. Their wires to the first stage are held
-# to one functional clk period, as in the other modes.
-set_max_delay -ignore_clock_latency $clk_period -from $bist_inputs
-set_false_path -hold -from $bist_inputs
+# The resets, mbist_en and mbist_start enter two-stage synchronizers and
+# have no timing relation to either clock, in shift as in the other modes.
+# Their wires to the first stage are held to one functional clk period.
+set_max_delay -ignore_clock_latency $clk_period -from [concat $clk_async_inputs $aclk_async_inputs]
+set_false_path -hold -from [concat $clk_async_inputs $aclk_async_inputs]
 
 # ---------------------------------------------------------------------
 # Crossings between clk and s_axis_aclk

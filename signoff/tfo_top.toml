@@ -11,7 +11,7 @@ patience = 4
 # Built views
 # ---------------------------------------------------------------------
 [files]
-synth = "build/tfo_top/synth/tfo_top.v"
+synth = "build/tfo_top/synth.v"
 def   = "build/tfo_top/final/tfo_top.def"
 gds   = "build/tfo_top/final/tfo_top.gds"
 

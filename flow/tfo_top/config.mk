@@ -36,15 +36,21 @@ export SC_LEF            = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                            $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                            $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                            $(abspath $(TILE_LEF))
-export LIB_FILES         = $(foreach vt,$(VT_TAGS), \
-                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+
+corner_libs              = $(foreach vt,$(VT_TAGS), \
+                             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
                            $(LIB_DIR)/fakeram7_2048x39.lib \
-                           $(LIB_DIR)/fakeram_256x128.lib \
-                           $(abspath $(TILE_LIB_SS))
+                           $(LIB_DIR)/fakeram_256x128.lib
+
+# The SRAM views are typical only and serve every corner.
+export LIB_FILES         = $(call corner_libs,SS) $(abspath $(TILE_LIB_SS))
+export LIB_FILES_SS      = $(LIB_FILES)
+export LIB_FILES_TT      = $(call corner_libs,TT) $(abspath $(TILE_LIB_TT))
+export LIB_FILES_FF      = $(call corner_libs,FF) $(abspath $(TILE_LIB_FF))
 
 export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
                            DFFASRHQNx1_* DHLx* DLLx*
@@ -77,3 +83,36 @@ export SCAN_TAIL_EXCLUDE = *stage1*
 # Placement
 # ---------------------------------------------------------------------
 export PLACE_DENSITY     = 0.60
+
+# ---------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------
+export CLOCK_SLEW_LIMIT     = 60
+export CLOCK_WIRE_LAYER     = M5
+# Hand-placed trunk of clk, with no wire between two of its buffers
+# longer than the hop (um)
+export TRUNK_BUFFER         = BUFx12f_ASAP7_75t_L
+export TRUNK_HOP            = 64
+export PAD_BUFFER           = BUFx4_ASAP7_75t_L
+export RAM_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 10
+
+# ---------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------
+FILL_MASTERS                = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS           = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+export PHYSICAL_CELLS       = $(FILL_CELLS) $(TAP_CELL_NAME)
+export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
+export CELL_GDS             = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export TILE_GDS            ?= build/tfo_tile/final/tfo_tile.gds
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+export VIEW_CORNERS         = ss tt ff

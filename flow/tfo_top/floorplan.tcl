@@ -142,8 +142,10 @@ swap_scan_flops $::env(SCAN_FLOP_CELL) scan_en
 # ---------------------------------------------------------------------
 # Spine stages
 # ---------------------------------------------------------------------
-# Each column's spine stage goes into the channel under its own two tiles.
-# Its region guides global placement only (place.tcl removes it), since
+# Each column's spine stage goes into the channel under its own two tiles,
+# with the gates that drive only its registers or its tiles' pins. A gate
+# left out of every region would be placed outside the channel. The
+# region guides global placement only (place.tcl removes it), since
 # repair, clock and hold buffers join no group and need the channel too.
 for {set column 0} {$column < 4} {incr column} {
   set x0 [expr {$array_x0 + $column * ($tile_width + $column_gap) - $column_gap / 2}]
@@ -152,7 +154,7 @@ for {set column 0} {$column < 4} {incr column} {
   if {![llength $registers]} {
     error "floorplan: no instance of u_spine_$column in the netlist"
   }
-  set members [with_fan_in $registers]
+  set members [with_fan_in $registers [lrange $tiles [expr {2 * $column}] [expr {2 * $column + 1}]]]
   add_region spine_$column [list $x0 $spine_y0 $x1 $spine_y1] $members
   puts "floorplan: spine_$column holds [llength $registers] registers and [llength $members] cells"
 }

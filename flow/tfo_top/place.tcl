@@ -17,9 +17,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The spine regions have put each spine stage into its own column. They
 # are lifted so that later buffers can join the stages in the channel.
+# The buffers that timing-driven placement added could not enter the
+# regions and stand in the west and east logic, so the placement goes on
+# from here once more without them.
 foreach column {0 1 2 3} {
   remove_region spine_$column
 }
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # ---------------------------------------------------------------------
 # Scan chains

@@ -61,11 +61,11 @@ proc find_instances {prefix} {
 }
 
 # Flat synthesis keeps the names of registers only. A gate that feeds
-# nothing but the given cells, directly or through other such gates,
-# belongs with them.
-proc with_fan_in {members} {
+# nothing but the given cells or the anchors (macros whose pins the
+# members serve), directly or through other such gates, belongs with them.
+proc with_fan_in {members {anchors {}}} {
   set inside {}
-  foreach inst $members {
+  foreach inst [concat $members $anchors] {
     dict set inside [$inst getName] $inst
   }
   set grown 1
@@ -91,6 +91,9 @@ proc with_fan_in {members} {
         set grown 1
       }
     }
+  }
+  foreach inst $anchors {
+    dict unset inside [$inst getName]
   }
   return [dict values $inside]
 }

@@ -11,4 +11,8 @@ foreach part {procs scan_domains} {
   source [file join [file dirname [info script]] $part.tcl]
 }
 
-read_libraries
+# A stage that times several corners names them before sourcing this file
+if {![info exists corners]} {
+  set corners {}
+}
+read_libraries $corners
