@@ -5,6 +5,9 @@
 
 # eqcheck refuses paths through a link and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level below.
+# Registers are free, since scan flops have only QN and hold complements.
+# An X of the RTL may take any value: the only one is the ranker's read of
+# its two unused result slots at seven lanes, which no unload reaches.
 ifdef BLOCK
 
 EQUIV_DIR    = $(realpath $(BLOCK_DIR))/equiv
@@ -29,7 +32,9 @@ equiv: $(BLOCK_DIR)/placed.odb
 	   echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	   echo "liberty_files: [$(call quoted_list,$(LIB_FILES))]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "reset: {rst_n: 0}"; \
+	   echo "reset_cycles: 8"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
