@@ -4,7 +4,7 @@
 # =====================================================================
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 CI_DIR       := build/ci
 
 # The block makes have a ci target of their own
