@@ -49,4 +49,19 @@ ci-early-top:
 	$(MAKE) --no-print-directory synth-top
 	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
 
+
+# ---------------------------------------------------------------------
+# Whole build and sign-off, outside CI
+# ---------------------------------------------------------------------
+# Each level is built from a clean checkout to GDS and run whole, the
+# tile first, since the top's level check reads the tile's run. The own
+# scripts follow on the routed netlists.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory route-tile gds-tile views-tile clock-slew-tile eco-tile
+	$(MAKE) --no-print-directory bumps-top route-top gds-top clock-slew-top final-picture-top
+	$(SIGNOFF) run signoff/tfo_tile.toml -j 4 --out build/signoff/tfo_tile
+	$(SIGNOFF) run signoff/tfo_top.toml -j 4 --out build/signoff/tfo_top
+	$(MAKE) --no-print-directory scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top
+
 endif

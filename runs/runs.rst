@@ -1,0 +1,33 @@
+.. =====================================================================
+.. runs.rst
+.. Table of layout runs of both levels
+.. =====================================================================
+
+====
+Runs
+====
+
+Every layout run that decided something is listed in the following
+table, newest last. Slack is at SS for setup and at FF for hold, in ps,
+from the flow's own reports (``build/LEVEL/reports/*_summary.txt``).
+Figures of a sign-off run are marked as such. A dash means that the
+stage did not produce the figure.
+
+====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
+Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cells     Record
+====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
+1     tile      placement        +17.6    0        --      0         --     27,133    sizing (LANES 8)
+2     tile      placement        +22.7    0        --      --        --     24,898    sizing (LANES 7)
+3     top       placement        -119.3   -2,837   +29.2   --        --     24,015    top_first_placement
+4     top       placement        -63.7    -144.8   --      --        --     16,954    top_first_placement
+5     top       placement        +21.4    0        --      --        --     17,703    top_first_placement
+6     tile      routing          +31.8    0        +9.3    0         0      25,474    tile_first_route
+7     top       routing          +46.0    0        +10.6   --        --     27,905    top_first_route
+====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
+
+Cell counts of the top leave out the eight tiles. Run 6 was checked in
+full by the sign-off command (setup +32.7 ps, hold +10.0 ps, IR drop
+0.36%, DRC and LVS clean). Run 7's whole sign-off run had not finished
+when this table was written. Runs 1 to 3 used the
+tile's RTL at ``LANES`` 8, later runs ``LANES`` 7. Run 3 used the tile's
+views at ``LANES`` 8.
