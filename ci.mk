@@ -45,8 +45,8 @@ ci-equiv-tile: ci-flow-tile
 ci-early-tile: ci-flow-tile
 	$(SIGNOFF) run signoff/tfo_tile.toml --early build/tfo_tile/placed.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_tile
 
-ci-early-top:
-	$(MAKE) --no-print-directory synth-top
+ci-early-top: ci-flow-tile
+	$(MAKE) --no-print-directory views-tile synth-top
 	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
 
 
