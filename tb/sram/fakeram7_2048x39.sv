@@ -29,13 +29,26 @@ module fakeram7_2048x39 (
   int    fault_bit;
   bit    fault_value;
 
+  // A flattened netlist names the macro by an escaped identifier that
+  // holds its whole path, sometimes with a prefix, so escapes and spaces
+  // are dropped and a segment may also end in NAME after an underscore.
   function automatic bit path_holds(string path, string name);
+    string plain_path;
     string framed_path;
     string framed_name;
-    framed_path = {".", path, "."};
-    framed_name = {".", name, "."};
+    string prefixed_name;
+    plain_path = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        plain_path = {plain_path, string'(path[index])};
+      end
+    end
+    framed_path   = {".", plain_path, "."};
+    framed_name   = {".", name, "."};
+    prefixed_name = {"_", name, "."};
     for (int start = 0; start + framed_name.len() <= framed_path.len(); start++) begin
-      if (framed_path.substr(start, start + framed_name.len() - 1) == framed_name) begin
+      if (framed_path.substr(start, start + framed_name.len() - 1) == framed_name ||
+          framed_path.substr(start, start + prefixed_name.len() - 1) == prefixed_name) begin
         return 1'b1;
       end
     end
