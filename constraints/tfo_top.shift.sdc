@@ -34,8 +34,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# Scan shift holds test_mode and scan_en high.
+# The tester holds test_mode high for the whole of scan shift
 set_case_analysis 1 [get_ports test_mode]
+
+# The scan enable selects every chain while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------------
