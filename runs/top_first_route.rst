@@ -31,6 +31,30 @@ none in six passes::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The whole sign-off run of the top, its IR drop against the top's share
-of 1.8%, and the drop across both levels were still running or not
-built when this record was written.
+The first whole sign-off run of the top (``signoff run
+signoff/tfo_top.toml -j 4``) ended in FAIL. It passed design, coverage,
+mutants, size, equiv, rtl, structure, placement, macros, grid, routing,
+power (40.8 mW, of which 30.4 mW in the SRAM macros), drc, lvs, corners,
+parasitics, clocks, electrical, sdc and constrained. Setup slack was
++62.2 ps at SS and hold +9.9 ps at FF in func and mbist. It failed on:
+
+* ``ir``: ``power.sources: ['M9', 29.014, 2.75] lies on no wire of VDD``.
+  The feed points in ``signoff/tfo_top.bumps.toml`` were generated from
+  an earlier grid and must be generated again (``make bumps-top``).
+* ``slack``: hold in shift, -53.9 ps at SS, from ``rst_n`` into
+  ``u_clk_reset_sync.stage1``. The shift constraints now bound the
+  asynchronous inputs with a maximum delay and no hold check, as func
+  does.
+* ``crossings``: 15,430 crossings with no entry. The entries are now
+  listed in the configuration with their schemes.
+* ``exceptions``: two case-analysis lines of the shift constraints
+  without a reason, now given.
+* ``bench`` and ``gatesim``: the run read a bench between two edits;
+  the ``reset_ingress`` check of the dropped count was later made exact,
+  and the SRAM models' fault switch did not find the macro under its
+  flattened netlist name, which is fixed. The bench passes every run in
+  the sign-off bench check since.
+* ``levels``: the tile's only whole run was not a pass; ``record``: no
+  row in ``runs/signoff.csv``.
+
+The run has not been repeated after these fixes.
