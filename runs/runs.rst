@@ -23,6 +23,7 @@ Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cell
 5     top       placement        +21.4    0        --      --        --     17,703    top_first_placement
 6     tile      routing          +31.8    0        +9.3    0         0      25,474    tile_first_route
 7     top       routing          +46.0    0        +10.6   --        --     27,905    top_first_route
+8     top       routing          +56.8    0        +10.2   0         0      24,566    top_first_route
 ====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
 
 Cell counts of the top leave out the eight tiles. Run 6 was checked in

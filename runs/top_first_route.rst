@@ -57,4 +57,11 @@ parasitics, clocks, electrical, sdc and constrained. Setup slack was
 * ``levels``: the tile's only whole run was not a pass; ``record``: no
   row in ``runs/signoff.csv``.
 
-The run has not been repeated after these fixes.
+After these fixes, and with the spine placement kept inside its
+columns (no cells added while the spine regions are in force), the
+second whole run (run 8) gave setup +56.8 ps at SS, hold +10.2 ps at FF
+in every mode, skew 22.1 ps and clock-pin slew 45.1 ps at worst. Every
+check passed but ``levels`` (the tile's whole run is not a pass) and
+``record``. Its IR drop of 0.34% VDD and 0.37% VSS carries no current on
+the tile instances; with each tile's own virus power forced in, a
+scratch run read 1.21% VDD and 1.20% VSS (``runs/excerpts/top_ir.txt``).

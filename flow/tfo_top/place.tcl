@@ -12,18 +12,17 @@ set_layers
 # ---------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------
+# Placement adds and sizes no cells here. A buffer that it added would
+# join no spine region and could not enter one, so it would stand in the
+# west or east logic, hundreds of microns from the tile pins it drives.
 run_hook place
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # The spine regions have put each spine stage into its own column. They
 # are lifted so that later buffers can join the stages in the channel.
-# The buffers that timing-driven placement added could not enter the
-# regions and stand in the west and east logic, so the placement goes on
-# from here once more without them.
 foreach column {0 1 2 3} {
   remove_region spine_$column
 }
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # ---------------------------------------------------------------------
 # Scan chains
