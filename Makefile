@@ -44,8 +44,13 @@ export SYNTH_DIR   := $(RESULTS_DIR)
 
 include tools/equiv.mk
 
-FLOW_LIB    := $(addprefix flow/lib/,setup.tcl pins.tcl scan.tcl report.tcl)
+FLOW_LIB    := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.py))
 FLOW_HOOKS  := $(sort $(wildcard tools/hooks/*.tcl))
+# Every layout stage hashes the block's settings file and all of its
+# scripts, since the scripts source one another, and the views of the
+# blocks that it places (VIEW_INPUTS, set by a level that has any).
+BLOCK_FILES := flow/$(BLOCK)/config.mk $(sort $(wildcard flow/$(BLOCK)/*.tcl)) \
+               $(SHIFT_SDC_FILE) $(MBIST_SDC_FILE) $(VIEW_INPUTS)
 LAYOUT_VARS := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES DONT_USE_CELLS \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DESIGN_ARGS
 FLOOR_VARS  := SCAN_AREA_FACTOR TREE_AREA_FACTOR CORE_UTILIZATION CORE_ASPECT_RATIO \
@@ -83,7 +88,7 @@ views:     $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # Synthesis
 $(STAMP_DIR)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_DONT_USE SYNTH_EFFORT))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/$(BLOCK)/config.mk $(VIEW_INPUTS),$(SYNTH_VERSION) $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_DONT_USE SYNTH_EFFORT))
 
 $(BLOCK_DIR)/synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(LOG_DIR) $(BLOCK_DIR)/stages
@@ -91,7 +96,7 @@ $(BLOCK_DIR)/synth.v: $(STAMP_DIR)/synth
 
 # Floorplan, scan swap, grid and pins
 $(STAMP_DIR)/floorplan: $(BLOCK_DIR)/synth.v FORCE
-	$(call stamp,$(BLOCK_DIR)/synth.v $(SDC_FILE) $(PIN_ORDER_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(FLOOR_VARS)))
+	$(call stamp,$(BLOCK_DIR)/synth.v $(SDC_FILE) $(PIN_ORDER_FILE) $(FLOW_LIB) $(FLOW_HOOKS) $(BLOCK_FILES),$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(FLOOR_VARS)))
 
 $(BLOCK_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(LOG_DIR)
@@ -99,7 +104,7 @@ $(BLOCK_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 
 # Placement, scan stitching and design repair
 $(STAMP_DIR)/place: $(BLOCK_DIR)/floorplan.odb FORCE
-	$(call stamp,$(BLOCK_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/place.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(PLACE_VARS)))
+	$(call stamp,$(BLOCK_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) $(BLOCK_FILES),$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(PLACE_VARS)))
 
 $(BLOCK_DIR)/placed.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
@@ -108,7 +113,7 @@ $(BLOCK_DIR)/placed.odb: $(STAMP_DIR)/place
 
 # Clock tree, repair at the slow and fast corners, legal placement
 $(STAMP_DIR)/cts: $(BLOCK_DIR)/placed.odb FORCE
-	$(call stamp,$(BLOCK_DIR)/placed.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/cts.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(CTS_VARS)))
+	$(call stamp,$(BLOCK_DIR)/placed.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) $(BLOCK_FILES),$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(CTS_VARS)))
 
 $(BLOCK_DIR)/cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
@@ -117,7 +122,7 @@ $(BLOCK_DIR)/cts.odb: $(STAMP_DIR)/cts
 
 # Global and detailed routing, fill and the final netlist
 $(STAMP_DIR)/route: $(BLOCK_DIR)/cts.odb FORCE
-	$(call stamp,$(BLOCK_DIR)/cts.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl,$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(ROUTE_VARS)))
+	$(call stamp,$(BLOCK_DIR)/cts.odb $(SDC_FILE) $(FLOW_LIB) $(FLOW_HOOKS) $(BLOCK_FILES),$(PNR_VERSION) $(call values,$(LAYOUT_VARS) $(ROUTE_VARS)))
 
 $(FINAL).odb: $(STAMP_DIR)/route
 	@mkdir -p $(LOG_DIR) $(@D)
@@ -141,7 +146,7 @@ $(VIEWS)_%.lib: $(FINAL).odb flow/$(BLOCK)/views.tcl $(SDC_FILE)
 # Slew at every pin of the clock tree, each mode at every corner
 clock-slew: $(FINAL).odb
 	@status=0; \
-	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE) $(MBIST_SDC_FILE); do \
 	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(LOG_DIR)/clock_slew_$${mode}_$$corner.log; \

@@ -139,6 +139,13 @@ class Report:
             self.failures += 1
 
 
+# Single-input cells that a chain or the scan enable may pass through:
+# buffers, hold buffers and inverters, the clock-style inverters that
+# repair also uses among them.
+PASS_THROUGH = re.compile(r"(CK)?(BUF|HB|INV)")
+INVERTER = re.compile(r"(CK)?INV")
+
+
 def check_outline(design, targets, sizes, report):
     left, bottom, right, top = design["die"]
     aspect = (right - left) / (top - bottom)
@@ -245,7 +252,7 @@ def check_chains(design, targets, sizes, report):
                     found.append(("PIN", pin))
                 elif inst in flops and pin == "SI":
                     found.append((inst, pin))
-                elif inst != "PIN" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")) and pin == "A":
+                elif inst != "PIN" and PASS_THROUGH.match(masters.get(inst, "")) and pin == "A":
                     queue.append(net_of.get((inst, "Y")))
         return found
 
@@ -304,8 +311,8 @@ def check_scan_enable(design, targets, sizes, report):
             master = masters.get(inst, "")
             if pin == "SE":
                 reached[inst] = inverted
-            elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
-                queue.append((net_of.get((inst, "Y")), inverted != master.startswith("INV")))
+            elif pin == "A" and PASS_THROUGH.match(master):
+                queue.append((net_of.get((inst, "Y")), inverted != bool(INVERTER.match(master))))
 
     enabled = [inst for inst, master in masters.items() if master.startswith(("SDF", "ICG"))]
     missing = [inst for inst in enabled if inst not in reached]

@@ -43,8 +43,10 @@ export SYNTH_DONT_USE    = SDF*
 # ---------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------
+# The tree and repair allowance is corrected from the first routed tile,
+# which came out at 54.2% with 1.15: 1.15 x 54.2 / 58 gives 1.075.
 export SCAN_AREA_FACTOR  = 1.07
-export TREE_AREA_FACTOR  = 1.15
+export TREE_AREA_FACTOR  = 1.075
 export CORE_UTILIZATION  = 58
 export CORE_ASPECT_RATIO = 0.5
 # Four rows of margin keep the signal pins clear of the grid's straps

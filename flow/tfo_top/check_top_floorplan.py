@@ -19,7 +19,7 @@ EAST_SRAMS = ("u_surface_0", "u_surface_1")
 WEST_PORTS = ("s_axis_", "clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out", "mbist_")
 EAST_PORTS = ("m_axis_",)
 SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-REPEATERS = re.compile(r"^(BUF|HB|INV)")
+REPEATERS = re.compile(r"^(CK)?(BUF|HB|INV)")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 EPSILON = 0.002
 

@@ -21,6 +21,8 @@ export TILE_LEF         ?= $(TILE_VIEW_DIR)/tfo_tile.lef
 export TILE_LIB_SS      ?= $(TILE_VIEW_DIR)/tfo_tile_ss.lib
 export TILE_LIB_TT      ?= $(TILE_VIEW_DIR)/tfo_tile_tt.lib
 export TILE_LIB_FF      ?= $(TILE_VIEW_DIR)/tfo_tile_ff.lib
+# The tile's views, whose content every stage of the top hashes
+export VIEW_INPUTS       = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
 # ---------------------------------------------------------------------
 # Kit
