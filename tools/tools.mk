@@ -34,6 +34,11 @@ export PNR_HOOK_DIR := $(CURDIR)/tools/hooks
 # leaves such a port's net unbuffered unless told
 export REPAIR_DESIGN_ARGS := -case_ports
 
+# The router's warning that pins held constant on a block instance may
+# make gates inside its timing view switch as one; the landing checks
+# accept it only for the pins that TIED_MODEL_PINS names
+export TIED_PINS_WARNING := STA-3793
+
 # The tree builder's own limits: clock-pin slew aimed under the limit at
 # the slow corner, and skew held so that port registers stay near the
 # mean arrival that the port budgets count from
