@@ -163,15 +163,19 @@ eco: $(FINAL).odb
 	$(call timed,eco) $(PNR_ROUTE_RUN) flow/$(BLOCK)/eco.tcl $(call logged,eco)
 	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/eco_summary.txt || true
 
+# Floorplan and scan targets of the placed block; the top has a script of
+# its own, set in its make include
+FLOORPLAN_CHECK ?= $(PYTHON) flow/check_floorplan.py --level $(BLOCK) --def $(BLOCK_DIR)/placed.def
+
 # Checks held on every landing, in each mode's constraints
 ci: $(BLOCK_DIR)/placed.odb
 	@status=0; \
-	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE); do \
+	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE) $(MBIST_SDC_FILE); do \
 	  log=$(LOG_DIR)/checks_$$(basename $$sdc .sdc).log; \
 	  CHECK_SDC=$$sdc $(PNR_RUN) flow/lib/checks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(FAIL|checks):' $$log || { echo "checks: no verdict in $$log"; status=1; }; \
 	done; \
-	$(PYTHON) flow/check_floorplan.py --level $(BLOCK) --def $(BLOCK_DIR)/placed.def || status=1; \
+	$(FLOORPLAN_CHECK) || status=1; \
 	exit $$status
 
 # Picture of the placed block

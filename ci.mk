@@ -10,9 +10,9 @@ CI_DIR       := build/ci
 # The block makes have a ci target of their own
 ifndef BLOCK
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-flow-tile ci-equiv-tile ci-early-tile ci-early-top
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
 
-ci: ci-model ci-function-top ci-function-tile ci-flow-tile ci-equiv-tile ci-early-tile ci-early-top
+ci: ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------
@@ -35,6 +35,11 @@ ci-function-tile:
 # ---------------------------------------------------------------------
 ci-flow-tile:
 	$(MAKE) --no-print-directory ci-tile
+
+# The top to placement on the tile's views, with its landing checks and
+# its own floorplan script
+ci-flow-top: ci-flow-tile
+	$(MAKE) --no-print-directory views-tile ci-top
 
 ci-equiv-tile: ci-flow-tile
 	$(MAKE) --no-print-directory equiv-tile

@@ -50,8 +50,57 @@ with_output_to_variable gaps {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
               -no_output_delay -multiple_clock -loops -generated_clocks
 }
+# A block's timing view cannot show that a pin held constant makes its
+# gates switch as one, and the timer warns of it (the message's code is
+# TIED_PINS_WARNING, set with the tools). The pins that the design
+# holds constant on purpose (TIED_MODEL_PINS, with the reason in the
+# level's settings) may stand, but only when the warning names exactly as many pins as those
+# patterns find on the block instances, and no other.
+proc tied_allowed {line} {
+  if {![info exists ::env(TIED_MODEL_PINS)] || $::env(TIED_MODEL_PINS) eq ""} {
+    return 0
+  }
+  if {![info exists ::env(TIED_PINS_WARNING)]
+      || ![regexp "$::env(TIED_PINS_WARNING).*: (.*)\$" $line -> listing]} {
+    return 0
+  }
+  set more 0
+  if {[regexp {^(.*) and (\d+) more\.?$} $listing -> listing more]} {}
+  set names [lmap name [split [string trimright $listing "."] ","] { string trim $name }]
+  foreach name $names {
+    if {![tied_pattern $name]} {
+      fail "check_setup: tied pin $name is not among TIED_MODEL_PINS"
+      return 1
+    }
+  }
+  set expected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[tied_pattern "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        incr expected
+      }
+    }
+  }
+  set listed [expr {[llength $names] + $more}]
+  if {$listed != $expected} {
+    fail "check_setup: $listed tied pins named, $expected match TIED_MODEL_PINS"
+    return 1
+  }
+  puts "tied model pins: $listed, all among TIED_MODEL_PINS"
+  return 1
+}
+proc tied_pattern {name} {
+  foreach pattern $::env(TIED_MODEL_PINS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach line [split [string trim $gaps] "\n"] {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] ne "" && ![tied_allowed $line]} {
     fail "check_setup: [string trim $line]"
   }
 }

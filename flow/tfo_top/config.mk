@@ -80,6 +80,10 @@ export SCAN_FLOP_CELL    = SDFHx1
 export SCAN_DOMAINS      = clk:24-26 s_axis_aclk:27
 export SCAN_CHAIN_MAX    = 2000
 export SCAN_TAIL_EXCLUDE = *stage1*
+# Block pins held constant on purpose, which the timing view cannot see
+# switching as one: each tile's id is strapped to its place, and scan_en
+# is under case analysis in every mode
+export TIED_MODEL_PINS   = u_tile_*/tile_id* u_tile_*/scan_en
 
 # ---------------------------------------------------------------------
 # Placement

@@ -4,7 +4,7 @@
 # =====================================================================
 
 TOP_STAGES = synth floorplan place ci cts route clock-slew
-TOP_EXTRAS = picture final-picture bumps check gds
+TOP_EXTRAS = picture final-picture bumps check gds flat-timing
 
 .PHONY: $(addsuffix -top,$(TOP_STAGES) $(TOP_EXTRAS))
 $(addsuffix -top,$(TOP_STAGES)):
@@ -22,7 +22,11 @@ ifeq ($(BLOCK),tfo_top)
 
 TOP_DIR := build/tfo_top
 
-.PHONY: top-picture top-final-picture top-bumps top-check top-gds
+# The block make's landing checks take the top's own floorplan script
+FLOORPLAN_CHECK = $(PICTURE) -no_init -no_splash -exit -python flow/tfo_top/check_top_floorplan.py \
+                  --def $(TOP_DIR)/placed.def
+
+.PHONY: top-picture top-final-picture top-bumps top-check top-gds top-flat-timing
 top-picture: $(TOP_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit flow/tfo_top/picture.tcl \
 	  > $(TOP_DIR)/logs/top_picture.log 2>&1
@@ -56,3 +60,29 @@ $(TOP_DIR)/stamps/gds.done: $(TOP_DIR)/stamps/gds
 	@touch $@
 
 endif
+
+# ---------------------------------------------------------------------
+# Flat timing across both levels
+# ---------------------------------------------------------------------
+# Reads the routed netlists and parasitics that the two whole sign-off
+# runs exported, each mode at each corner in a session of its own.
+SIGNOFF_OUT  ?= build/signoff
+FLAT_MODES    = func:$(SDC_FILE) shift:$(SHIFT_SDC_FILE) mbist:$(MBIST_SDC_FILE)
+FLAT_CORNERS  = SS TT FF
+
+top-flat-timing:
+	@mkdir -p $(TOP_DIR)/logs; status=0; \
+	for entry in $(FLAT_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(TOP_DIR)/logs/flat_timing_$${mode}_$$corner.log; \
+	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/tfo_top/layout/final.v \
+	    FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/tfo_tile/layout/final.v \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/tfo_top/parasitics/$$corner.spef \
+	    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/tfo_tile/parasitics/$$corner.spef \
+	    FLAT_BLOCK=tfo_tile FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$$sdc \
+	      $(PNR_RUN) flow/lib/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(FAIL|flat timing):' $$log || { echo "flat timing: no verdict in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
