@@ -4,7 +4,7 @@
 # =====================================================================
 
 TOP_STAGES = synth floorplan place ci cts route clock-slew
-TOP_EXTRAS = picture final-picture bumps check gds flat-timing
+TOP_EXTRAS = picture final-picture bumps check gds flat-timing combined-ir
 
 .PHONY: $(addsuffix -top,$(TOP_STAGES) $(TOP_EXTRAS))
 $(addsuffix -top,$(TOP_STAGES)):
@@ -26,7 +26,7 @@ TOP_DIR := build/tfo_top
 FLOORPLAN_CHECK = $(PICTURE) -no_init -no_splash -exit -python flow/tfo_top/check_top_floorplan.py \
                   --def $(TOP_DIR)/placed.def
 
-.PHONY: top-picture top-final-picture top-bumps top-check top-gds top-flat-timing
+.PHONY: top-picture top-final-picture top-bumps top-check top-gds top-flat-timing top-combined-ir
 top-picture: $(TOP_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit flow/tfo_top/picture.tcl \
 	  > $(TOP_DIR)/logs/top_picture.log 2>&1
@@ -85,4 +85,39 @@ top-flat-timing:
 	    grep -E '^(FAIL|flat timing):' $$log || { echo "flat timing: no verdict in $$log"; status=1; }; \
 	  done; \
 	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------
+# Combined IR drop over both levels
+# ---------------------------------------------------------------------
+# The tile's rails, vias and straps are put into the top at every
+# instance, each cell takes its power from the two whole sign-off runs
+# over the power-virus window, and each net is solved from the bumps in
+# a session of its own, both side by side.
+IR_OUT        ?= $(TOP_DIR)/combined_ir
+IR_BUMPS      ?= signoff/tfo_top.bumps.toml
+IR_VOLTS       = 0.7
+IR_LIMIT       = 2.4
+IR_RC_FILE     = $(PLATFORM_DIR)/setRC.tcl
+
+top-combined-ir:
+	@mkdir -p $(IR_OUT)
+	$(PYTHON) flow/lib/flat_grid.py --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
+	  --block-def $(SIGNOFF_OUT)/tfo_tile/layout/final.def --block tfo_tile \
+	  --top-power $(SIGNOFF_OUT)/tfo_top/power/instances.tsv \
+	  --block-power $(SIGNOFF_OUT)/tfo_tile/power/instances.tsv \
+	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(IR_OUT)
+	@status=0; \
+	for net in VDD VSS; do \
+	  $(PYTHON) flow/lib/ir_report.py sources --toml $(IR_BUMPS) --net $$net \
+	    --volts $$([ $$net = VDD ] && echo $(IR_VOLTS) || echo 0) --out $(IR_OUT)/$$net.sources || status=1; \
+	done; \
+	for net in VDD VSS; do \
+	  IR_DIR=$(IR_OUT) IR_NET=$$net IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(IR_OUT)/$$net.sources \
+	  IR_RC_FILE=$(IR_RC_FILE) $(PNR_RUN) flow/lib/combined_ir.tcl > $(IR_OUT)/$$net.log 2>&1 & \
+	done; \
+	wait; \
+	grep -h -E '^(FAIL|combined ir):' $(IR_OUT)/VDD.log $(IR_OUT)/VSS.log || true; \
+	$(PYTHON) flow/lib/ir_report.py report --dir $(IR_OUT) --volts $(IR_VOLTS) --limit $(IR_LIMIT) \
+	  --map-dir $(IR_OUT) || status=1; \
 	exit $$status
