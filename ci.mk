@@ -25,10 +25,10 @@ ci-model:
 # Lock, design rules, bench and mutants of both levels
 # ---------------------------------------------------------------------
 ci-function-top:
-	$(SIGNOFF) run signoff/tfo_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_top
+	$(SIGNOFF) run signoff/tfo_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_top
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/tfo_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_tile
+	$(SIGNOFF) run signoff/tfo_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_tile
 
 # ---------------------------------------------------------------------
 # Tile flow to placement, with its landing checks

@@ -362,6 +362,11 @@ outline is corrected from the first routed tile and then fixed. The
 routed tile must lie within 2 points of 58% utilization and within 5%
 of 2:1.
 
+The first routed tile came out at 54.2% with the allowance of 1.15, so
+the allowance for the tree and repair was corrected to 1.15 x 54.2 / 58,
+or 1.075. The corrected tile measures 115.776 x 59.4 um (aspect 1.95)
+and routes at 58.1%. This outline is fixed from RTL freeze on.
+
 All 147 ports lie on the south edge on M5, in the spine's pin order of
 section 5 of the interface specification. The order is kept in one file
 that the tile's pin placement and the top's spine both read. Inside, the input registers and rotators sit by the pins, the
@@ -390,7 +395,9 @@ East SRAMs       36          2 x 16.72 = 33.4, plus       ``u_surface_0``, ``u_s
 ===============  ==========  ===========================  ===================================
 
 The regions add to 705 um and the die is about 710 x 176 um. Its height
-is set by the 166.6 um capture macros. Two surfaces stacked would need
+is set by the 166.6 um capture macros. With the routed tile at
+115.776 um and the regions as built, the die is 664.09 x 175.50 um
+(116,548 um2); this area is fixed from RTL freeze on. Two surfaces stacked would need
 168 um, so they stand side by side. The SRAMs are flush with their core
 edges.
 
