@@ -36,6 +36,15 @@ ifdef BLOCK
 
 include flow/$(BLOCK)/config.mk
 
+# The views and layout of a block that this level places are built by
+# the block's own make when they are missing (PLACED_BLOCK and
+# PLACED_FILES, set by such a level); once there, their content is
+# hashed like any input.
+ifneq ($(strip $(PLACED_FILES)),)
+$(PLACED_FILES):
+	$(MAKE) --no-print-directory BLOCK=$(PLACED_BLOCK) VIEW_INPUTS= PLACED_FILES= views gds
+endif
+
 BLOCK_DIR          := build/$(BLOCK)
 STAMP_DIR          := $(BLOCK_DIR)/stamps
 LOG_DIR            := $(BLOCK_DIR)/logs
@@ -88,7 +97,7 @@ gds:       $(FINAL).gds
 views:     $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # Synthesis
-$(STAMP_DIR)/synth: FORCE
+$(STAMP_DIR)/synth: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/$(BLOCK)/config.mk $(VIEW_INPUTS),$(SYNTH_VERSION) $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_DONT_USE SYNTH_EFFORT))
 
 $(BLOCK_DIR)/synth.v: $(STAMP_DIR)/synth

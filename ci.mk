@@ -68,5 +68,6 @@ signoff:
 	$(SIGNOFF) run signoff/tfo_tile.toml -j 4 --out build/signoff/tfo_tile
 	$(SIGNOFF) run signoff/tfo_top.toml -j 4 --out build/signoff/tfo_top
 	$(MAKE) --no-print-directory scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top
+	$(MAKE) --no-print-directory flat-timing-top combined-ir-top
 
 endif

@@ -24,9 +24,15 @@ Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cell
 6     tile      routing          +31.8    0        +9.3    0         0      25,474    tile_first_route
 7     top       routing          +46.0    0        +10.6   --        --     27,905    top_first_route
 8     top       routing          +56.8    0        +10.2   0         0      24,566    top_first_route
+9     tile      routing          +34.0    0        +9.3    0         0      25,574    second_pass
+10    top       routing          +43.8    0        +9.7    0         0      25,955    second_pass
 ====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Run 6 was checked in
+Cell counts of the top leave out the eight tiles. Run 9 is the tile with
+the corrected outline, and its whole sign-off run passed (setup
++38.1 ps, hold +9.6 ps); run 10 is the top on run 9's views, checked by
+the top's whole sign-off run and the flat timing and combined IR
+scripts (``second_pass``). Run 6 was checked in
 full by the sign-off command (setup +32.7 ps, hold +10.0 ps, IR drop
 0.36%, DRC and LVS clean). Run 7's whole sign-off run had not finished
 when this table was written. Runs 1 to 3 used the

@@ -22,7 +22,7 @@ export TILE_LIB_SS      ?= $(TILE_VIEW_DIR)/tfo_tile_ss.lib
 export TILE_LIB_TT      ?= $(TILE_VIEW_DIR)/tfo_tile_tt.lib
 export TILE_LIB_FF      ?= $(TILE_VIEW_DIR)/tfo_tile_ff.lib
 # The tile's views, whose content every stage of the top hashes
-export VIEW_INPUTS       = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+VIEW_INPUTS              = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
 # ---------------------------------------------------------------------
 # Kit
@@ -117,6 +117,9 @@ export PHYSICAL_CELLS       = $(FILL_CELLS) $(TAP_CELL_NAME)
 export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
 export CELL_GDS             = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export TILE_GDS            ?= build/tfo_tile/final/tfo_tile.gds
+# The placed block, whose views and GDS its own make builds when missing
+PLACED_BLOCK                = tfo_tile
+PLACED_FILES                = $(VIEW_INPUTS) $(TILE_GDS)
 
 # ---------------------------------------------------------------------
 # Views
