@@ -164,7 +164,9 @@ from the review of the revised plan.
      - The combined script solves the tile grid with its cell currents
        together with the top grid, joined through each instance's M7-M6
        vias, and holds the sum to 2.4% per rail.
-     - Combined IR drop script (not yet written)
+     - Combined IR drop script (``flow/lib/flat_grid.py``,
+       ``combined_ir.tcl``, ``ir_report.py``; 0.767% worst, record in
+       ``runs/second_pass.rst``)
    * - S4
      - medium
      - After BIST or an ``rst_n`` reset, the rest of an interrupted
@@ -180,4 +182,5 @@ from the review of the revised plan.
        built to meet it at the slow corner.
      - 60 ps at every corner and mode, with the tree built for SS. The
        slew script fails on any pin above the limit.
-     - Clock-slew script (not yet written)
+     - Clock-slew script (``flow/lib/clock_slew.tcl``; 53.8 ps worst
+       at the top, 37.9 ps in the tile)
