@@ -25,9 +25,7 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# Test mode is a static pin of the top, held low outside test
-set_case_analysis 0 [get_ports test_mode]
-# The scan enable is static as well, and low outside shift
+# The scan enable is a static pin of the top, low outside shift
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------

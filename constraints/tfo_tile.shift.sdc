@@ -25,9 +25,7 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# Test mode is a static pin of the top, held high in this mode
-set_case_analysis 1 [get_ports test_mode]
-# The scan enable is static as well, and high for the whole shift
+# The scan enable is a static pin of the top, high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------------
@@ -43,7 +41,7 @@ set_max_transition 100 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------
 set data_inputs  [get_ports {rst_n tile_id[*] bc_* scan_in[*]}]
-set test_inputs  [get_ports {scan_en test_mode}]
+set test_inputs  [get_ports scan_en]
 set data_outputs [get_ports {rt_* scan_out[*]}]
 
 set input_max  [expr {0.60 * $period}]

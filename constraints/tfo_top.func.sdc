@@ -33,7 +33,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ---------------------------------------------------------------------
 # Scan and memory BIST are off in functional operation.
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_en]
 

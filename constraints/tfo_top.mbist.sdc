@@ -34,7 +34,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------
 # March C- runs at speed on clk with scan off. The functional logic of
 # both domains is held in reset, but its paths stay timed as in func.
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports mbist_en]
 

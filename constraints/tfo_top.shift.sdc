@@ -34,9 +34,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# The tester holds test_mode high for the whole of scan shift
-set_case_analysis 1 [get_ports test_mode]
-
 # The scan enable selects every chain while shifting
 set_case_analysis 1 [get_ports scan_en]
 

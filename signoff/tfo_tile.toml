@@ -29,7 +29,7 @@ sdc  = ["constraints/tfo_tile.shift.sdc"]
 # Scan
 # ---------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
@@ -41,11 +41,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "constant_output"
 names  = ["rt_peak_hyp[3]", "rt_res_hyp[3]"]
 reason = "bit 3 of a hypothesis holds the top bit of the delay index d, which is 0 while LANES is 8 or less (TFO Estimator Interface Specification, section 5)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "test_mode is declared at the tile's port for the top's scan wiring and read by no tile logic, since the tile has no reset synchronizer to bypass and its clock gates take scan_en (TFO Estimator Specification, section 6)"
 
 # ---------------------------------------------------------------------
 # Port budgets

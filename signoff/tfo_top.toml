@@ -64,7 +64,7 @@ sdc  = ["constraints/tfo_top.mbist.sdc"]
 # Scan
 # ---------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -60,7 +60,6 @@ module tfo_tb;
   logic                   s_axis_tlast;
   logic                   clk;
   logic                   rst_n;
-  logic                   test_mode;
   logic                   scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -82,7 +81,6 @@ module tfo_tb;
     .s_axis_tlast   (s_axis_tlast),
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
@@ -1570,7 +1568,6 @@ module tfo_tb;
     s_axis_tvalid  = 1'b0;
     s_axis_tdata   = 32'h0;
     s_axis_tlast   = 1'b0;
-    test_mode      = 1'b0;
     scan_en        = 1'b0;
     scan_in        = '0;
     mbist_en       = 1'b0;

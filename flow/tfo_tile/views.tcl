@@ -50,7 +50,6 @@ set_propagated_clock [all_clocks]
 
 # The view serves every mode of the top, so scan paths keep their arcs
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 read_spef $final.spef
 

@@ -164,7 +164,7 @@ for {set column 0} {$column < 4} {incr column} {
 # ---------------------------------------------------------------------
 # Ingress, clocks, resets and test ports on the west edge, results on the
 # east edge. clk enters level with the spine, where its trunk runs.
-set west_ports [get_ports {s_axis_* rst_n test_mode scan_en scan_in* scan_out* mbist_*}]
+set west_ports [get_ports {s_axis_* rst_n scan_en scan_in* scan_out* mbist_*}]
 set east_ports [get_ports {m_axis_*}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*

@@ -8,7 +8,6 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
   input  logic        rst_n,
   input  logic [2:0]  tile_id,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [2:0]  scan_in,
   input  logic        bc_valid,
   input  logic        bc_first,

@@ -17,9 +17,7 @@ module tfo_spine_stage
 
   // Test controls, buffered only
   input  logic                  scan_en_in,
-  input  logic                  test_mode_in,
   output logic                  scan_en_out,
-  output logic                  test_mode_out,
 
   // Broadcast from the west
   input  logic                  in_bc_valid,
@@ -101,7 +99,7 @@ module tfo_spine_stage
 );
 
   // ===================================================================
-  // Reset pipeline and test controls
+  // Reset pipeline and scan enable
   // ===================================================================
 
   always_ff @(posedge clk) begin
@@ -109,8 +107,7 @@ module tfo_spine_stage
   end
 
   // Never registered, so that the scan enable does not shift with the chains
-  assign scan_en_out   = scan_en_in;
-  assign test_mode_out = test_mode_in;
+  assign scan_en_out = scan_en_in;
 
   // ===================================================================
   // Broadcast register

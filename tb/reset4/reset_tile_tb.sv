@@ -26,7 +26,6 @@ module reset_tile_tb;
     .rst_n          (rst_n),
     .tile_id        (tile_id),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
     .scan_in        (3'b000),
     .bc_valid       (1'b0),
     .bc_first       (1'b0),

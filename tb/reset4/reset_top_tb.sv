@@ -33,7 +33,6 @@ module reset_top_tb;
     .s_axis_tlast   (1'b0),
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
     .scan_en        (1'b0),
     .scan_in        ({CHAINS{1'b0}}),
     .scan_out       (scan_out),

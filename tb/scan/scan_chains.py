@@ -263,7 +263,6 @@ def write_harness(module, clocks, in_port, out_port, path):
         "module scan_harness (",
         f"  input  logic {blank} shift_clk,",
         f"  input  logic {blank} scan_en,",
-        f"  input  logic {blank} test_mode,",
         f"  input  logic {bus} scan_in,",
         f"  output logic {bus} scan_out",
         ");",
@@ -274,7 +273,7 @@ def write_harness(module, clocks, in_port, out_port, path):
     for port in module.ports:
         if port in clocks:
             source = "shift_clk"
-        elif port in ("scan_en", "test_mode", in_port, out_port):
+        elif port in ("scan_en", in_port, out_port):
             source = port
         elif module.direction[port] == "input":
             source = "'0"

@@ -16,14 +16,12 @@ module scan_tb;
 
   logic              shift_clk;
   logic              scan_en;
-  logic              test_mode;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   scan_harness u_harness (
     .shift_clk (shift_clk),
     .scan_en   (scan_en),
-    .test_mode (test_mode),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
@@ -59,7 +57,6 @@ module scan_tb;
       wrong[chain]       = 0;
     end
 
-    test_mode = 1'b1;
     scan_en   = 1'b1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][0];
