@@ -37,7 +37,7 @@ equiv: $(BLOCK_DIR)/placed.odb
 	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
-	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "constants: {scan_en: 0}"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	   echo "report_json: 'report.json'"; \
