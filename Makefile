@@ -54,7 +54,7 @@ export SYNTH_DIR   := $(RESULTS_DIR)
 include tools/equiv.mk
 
 # The shared scripts that the stage scripts source
-FLOW_LIB    := $(addprefix flow/lib/,setup.tcl pins.tcl scan.tcl report.tcl)
+FLOW_LIB    := $(addprefix flow/lib/,setup.tcl pins.tcl scan.tcl report.tcl pin_constants.tcl)
 FLOW_HOOKS  := $(sort $(wildcard tools/hooks/*.tcl))
 # Every layout stage hashes the block's settings file and all of its
 # scripts, since the scripts source one another, and the views of the

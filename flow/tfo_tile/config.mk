@@ -93,6 +93,17 @@ export CTS_CLUSTER_DIAMETER = 20
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
 
+# The top straps each instance's tile_id and holds scan_en low outside
+# shift. In mbist it holds the functional logic in reset, so the spine
+# drives rst_n and its reset broadcast strobes low. Each set is timed and
+# repaired on its own as well (flow/lib/pin_constants.tcl), with a wider
+# margin, since those paths lost up to 15 ps from global to detailed
+# routes where the rest gained.
+export PIN_CONSTANT_MARGIN  = 30
+MBIST_HELD_VALUES           = rst_n=0,bc_valid=0,bc_first=0,bc_last=0,bc_chip_valid=0,bc_param_valid=0,bc_unload=0
+export PIN_CONSTANT_SETS    = $(foreach id,0 1 2 3 4 5 6 7,func_$(id):tile_id=$(id),scan_en=0 \
+                                mbist_$(id):tile_id=$(id),scan_en=0,$(MBIST_HELD_VALUES))
+
 # ---------------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------------

@@ -63,6 +63,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_pin_constants $::env(PIN_CONSTANT_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

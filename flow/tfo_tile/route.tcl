@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_pin_constants $::env(PIN_CONSTANT_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion.rpt]
 check_placement -verbose
@@ -75,3 +76,4 @@ write_spef $final.spef
 read_spef $final.spef
 report_clock_skew > [report_file final_skew.txt]
 report_stage final "routed and extracted"
+report_pin_constants

@@ -4,7 +4,7 @@
 # =====================================================================
 
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
-foreach part {setup pins scan report} {
+foreach part {setup pins scan report pin_constants} {
   source [file join $flow_lib $part.tcl]
 }
 
