@@ -19,7 +19,7 @@ export SDC_HELPER_DIR ?= /opt/signoff
 # ---------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------
-TILE_STAGES = synth floorplan place ci picture cts route gds views clock-slew eco equiv
+TILE_STAGES = synth floorplan place ci picture cts route gds views clock-slew eco equiv final-picture
 
 .PHONY: $(addsuffix -tile,$(TILE_STAGES))
 $(addsuffix -tile,$(TILE_STAGES)):
@@ -83,14 +83,15 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: synth floorplan place ci picture cts route gds views clock-slew eco FORCE
+.PHONY: synth floorplan place ci picture final-picture cts route gds views clock-slew eco FORCE
 FINAL      := $(BLOCK_DIR)/final/$(DESIGN_NAME)
 VIEWS      := $(BLOCK_DIR)/views/$(DESIGN_NAME)
 
 synth:     $(BLOCK_DIR)/synth.v
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place:     $(BLOCK_DIR)/placed.odb
-picture:   $(BLOCK_DIR)/placed.png
+picture:       $(BLOCK_DIR)/placed.png
+final-picture: $(BLOCK_DIR)/final.png
 cts:       $(BLOCK_DIR)/cts.odb
 route:     $(FINAL).odb
 gds:       $(FINAL).gds
@@ -191,5 +192,9 @@ ci: $(BLOCK_DIR)/placed.odb
 # Picture of the placed block
 $(BLOCK_DIR)/placed.png: $(BLOCK_DIR)/placed.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit flow/lib/picture.tcl $(call logged,picture)
+
+# Picture of the routed block
+$(BLOCK_DIR)/final.png: $(FINAL).odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(PICTURE) -no_init -no_splash -exit flow/lib/picture.tcl $(call logged,final_picture)
 
 endif
