@@ -26,6 +26,7 @@ $(addsuffix -tile,$(TILE_STAGES)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(@:-tile=)
 
 -include flow/tfo_top/top.mk
+include flow/handoff.mk
 include ci.mk
 include tools/verify.mk
 

@@ -1,0 +1,384 @@
+.. =====================================================================
+.. integration.rst
+.. Integration datasheet of the TFO estimator
+.. =====================================================================
+
+===============================
+TFO Estimator Integration Notes
+===============================
+
+1. Design
+=========
+
+``tfo_top`` is one uplink timing and frequency offset estimator, built
+in ASAP7 for a main clock of 1.06 GHz at SS (0.63 V, 100 C). The SoC
+places it as a hard macro, once for each estimator. It holds eight
+instances of the hardened tile ``tfo_tile`` (``u_tile_0`` to
+``u_tile_7``), all five SRAMs, the ingress and result streams and the
+pass sequencer. Packets, results and the outcome of every request are
+defined in the TFO Estimator Interface Specification, and the floorplan
+and clocking in the TFO Estimator Specification.
+
+The two levels are summarized in the following table.
+
+==============  ======================  ===============  =========================
+Level           Size (um)               Signal pins      Routing layers
+==============  ======================  ===============  =========================
+``tfo_top``     664.09 x 175.50         west and east    M2 to M7 signals,
+                                        edges, M6        M8 and M9 power only
+``tfo_tile``    115.776 x 59.4          south edge, M5   M2 to M6
+==============  ======================  ===============  =========================
+
+The abstract of ``tfo_top`` blocks every layer over the whole die, so
+no SoC wire may cross the instance. Inside the top, the upper row of
+tiles is placed R0 and the lower row MX, so that every tile's pins face
+the spine channel between the rows.
+
+2. Ports
+========
+
+The ports of ``tfo_top`` are listed in the following table. Every
+signal pin is on M6, and the position of each pin is given in
+``floorplan/tfo_top_pins.txt``, which is generated from the routed DEF.
+``N`` is the number of scan chains, 28.
+
+=====================  =====  =====  ====  =============  ====================================
+Port                   Dir    Width  Edge  Clock          Function
+=====================  =====  =====  ====  =============  ====================================
+``s_axis_aclk``        in     1      west  --             ingress clock, 122.88 MHz
+``s_axis_aresetn``     in     1      west  async          ingress reset, active low
+``s_axis_tdata``       in     32     west  s_axis_aclk    ingress data
+``s_axis_tvalid``      in     1      west  s_axis_aclk    ingress valid
+``s_axis_tready``      out    1      west  s_axis_aclk    ingress ready
+``s_axis_tlast``       in     1      west  s_axis_aclk    last word of an ingress packet
+``clk``                in     1      west  --             main clock, 1.06 GHz
+``rst_n``              in     1      west  async          main reset, active low
+``scan_en``            in     1      west  static         scan shift enable
+``scan_in``            in     N      west  clk / aclk     scan chain inputs
+``scan_out``           out    N      west  clk / aclk     scan chain outputs
+``mbist_en``           in     1      west  async          memory BIST mode, level
+``mbist_start``        in     1      west  async          BIST start, rising edge
+``mbist_done``         out    1      west  clk            BIST complete
+``mbist_fail``         out    5      west  clk            BIST fail, one bit a memory
+``m_axis_tdata``       out    64     east  clk            result data
+``m_axis_tvalid``      out    1      east  clk            result valid
+``m_axis_tready``      in     1      east  clk            result ready
+``m_axis_tlast``       out    1      east  clk            last word of a result packet
+``VDD``, ``VSS``       inout  1      --    --             supply, M9 straps (section 9)
+=====================  =====  =====  ====  =============  ====================================
+
+``clk`` enters on the west edge level with the spine, where the top's
+clock trunk starts. Both streams follow the AXI4-Stream protocol. The
+tile's signal pins lie on its south edge on M5, in the spine order of
+``floorplan/tile_pin_order.txt``, and ``floorplan/tfo_tile_pins.txt``
+gives their positions.
+
+3. Clocks
+=========
+
+The clocks are given in the following table. They are asynchronous to
+each other in every mode.
+
+===============  ==========  ========  ======================
+Clock            Frequency   Period    Modes
+===============  ==========  ========  ======================
+``clk``          1.06 GHz    943.4 ps  ``func``, ``mbist``
+``s_axis_aclk``  122.88 MHz  8.138 ns  ``func``, ``mbist``
+both ports       200 MHz     5 ns      ``shift``
+===============  ==========  ========  ======================
+
+Timing was signed off with an uncertainty of 28 ps for setup and 8 ps
+for hold on every clock, and with 5% OCV. The worst slack of each
+level's last whole run is ``setup_slack_ns`` and ``hold_slack_ns`` in
+``runs/signoff.csv``. The SRAM cells take a derate
+of 10% because their views are typical only. The Liberty views of the
+top count every arc from its clock pin, so they include the top's own
+clock insertion delay.
+
+4. Resets
+=========
+
+Both resets are asynchronous and active low. Each passes a two-stage
+synchronizer in its own domain, and every flip-flop behind it has a
+synchronous reset or none. Both clocks must therefore run while either
+reset is low. The minimum low times are given in the following table.
+
+==================  ==========================================  =========================
+Reset               Minimum low time                            Clears
+==================  ==========================================  =========================
+``rst_n``           64 ``clk`` cycles and 8 ``s_axis_aclk``     ``clk`` domain and the
+                    cycles                                      ingress FIFO
+``s_axis_aresetn``  8 ``s_axis_aclk`` cycles and 64 ``clk``     ingress domain and the
+                    cycles                                      ingress FIFO
+==================  ==========================================  =========================
+
+``rst_n`` keeps the references, since no reset clears the SRAMs.
+``s_axis_aresetn`` aborts the packet being received, and the source
+must begin a new packet after it. ``s_axis_tready`` stays low while
+either domain is in reset and for at most 16 ``s_axis_aclk`` cycles
+after, and ``m_axis_tvalid`` stays low while the ``clk`` domain is in
+reset. The bounds around each reset edge are given in section 6 of the
+interface specification.
+
+5. Modes
+========
+
+The three modes and the inputs that select them are given in the
+following table. Each mode has its own constraints file.
+
+=========  ===========  ============  ========================  =================================
+Mode       ``scan_en``  ``mbist_en``  Clocks                    Constraints
+=========  ===========  ============  ========================  =================================
+``func``   0            0             ``clk``, ``s_axis_aclk``  ``constraints/tfo_top.func.sdc``
+``shift``  1            --            both ports at 200 MHz     ``constraints/tfo_top.shift.sdc``
+``mbist``  0            1             ``clk``, ``s_axis_aclk``  ``constraints/tfo_top.mbist.sdc``
+=========  ===========  ============  ========================  =================================
+
+``scan_en`` is a static input. It is buffered to every tile and spine
+stage and never registered, and each mode's constraints hold it by case
+analysis, so it must be changed only while the clocks are stopped. In
+``shift`` the constraints leave ``mbist_en`` free, because ``scan_en``
+selects the scan input of every flip-flop, the synchronizers included.
+``mbist_en`` is a level that is synchronized in each domain, and while
+it is high the functional logic of both domains is held in reset.
+
+6. Scan
+=======
+
+Scan is full, with ``SDFHx1`` flip-flops stitched by location. This
+flip-flop has only an inverting output, so the data at ``scan_out`` is
+the loaded data inverted once for each flip-flop that it passed. Each
+chain holds one clock domain and at most about 2,000 flip-flops, and a
+load of 2,000 flip-flops takes 10 us at 200 MHz. The chains are
+assigned as the following table shows.
+
+=====================  ===============  =====================================
+Chains                 Clock            Flip-flops
+=====================  ===============  =====================================
+0 to 23                ``clk``          tile ``t`` owns chains ``3t`` to
+                                        ``3t+2``, straight to the top's ports
+24 to 26               ``clk``          top's own ``clk`` domain
+27                     ``s_axis_aclk``  ingress domain
+=====================  ===============  =====================================
+
+The length and polarity of every chain are printed by the scan shift
+simulation of the routed netlists (``make scan-sim-top``), one line a
+chain.
+
+7. Memory BIST
+==============
+
+``tfo_mbist`` runs March C- at speed on ``clk`` on all five SRAMs at
+once. Its elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0 and up r0, with words of all zeros and all ones, over 2,048
+addresses. The 256-word memories take the first 256 addresses of each
+element. A run is made as follows:
+
+#. Run both clocks, with both resets released and ``scan_en`` low.
+#. Raise ``mbist_en`` and hold it high. Jobs, windows and results are
+   lost, and both streams stop.
+#. Raise ``mbist_start``. It passes a two-stage synchronizer, and only a
+   rising edge seen while the synchronized ``mbist_en`` is high starts
+   a run. The testbench raises it at least 8 ``clk`` cycles after
+   ``mbist_en`` and holds it high for 16 ``clk`` cycles.
+#. Wait for ``mbist_done``. March C- takes 20,480 ``clk`` cycles (about
+   19.3 us), and the controller then waits 16 cycles for the surface
+   reads still in the spine, so ``mbist_done`` rises about 20,500
+   cycles after the start.
+#. Read ``mbist_fail`` while ``mbist_done`` is high. Both hold until
+   ``mbist_en`` falls or a new run starts.
+#. Lower ``mbist_en``, and load the references again before the next
+   job, because BIST overwrites every SRAM.
+
+The fail bits are assigned as the following table shows.
+
+=====  ==================  ======================
+Bit    Memory              Macro
+=====  ==================  ======================
+0      ``u_capture_0``     ``fakeram7_2048x39``
+1      ``u_capture_1``     ``fakeram7_2048x39``
+2      ``u_reference``     ``fakeram_256x128``
+3      ``u_surface_0``     ``fakeram_256x128``
+4      ``u_surface_1``     ``fakeram_256x128``
+=====  ==================  ======================
+
+8. Port budgets
+===============
+
+The budgets of the top's ports are given in the following table. Each
+is the delay outside ``tfo_top``, counted from the mean arrival of its
+clock at the top's own registers. Every minimum is 0. Inputs are driven
+by ``BUFx2_ASAP7_75t_R`` and outputs are loaded with 4 fF.
+
+=====================================  ===============  =============  ===========  ============
+Ports                                  Clock            Modes          Input max    Output max
+=====================================  ===============  =============  ===========  ============
+``s_axis_tdata``, ``tvalid``,          ``s_axis_aclk``  func, mbist    3.7 ns
+``tlast``
+``s_axis_tready``                      ``s_axis_aclk``  func, mbist                 3.7 ns
+``m_axis_tdata``, ``tvalid``,          ``clk``          func, mbist                 380 ps
+``tlast``
+``m_axis_tready``                      ``clk``          func, mbist    380 ps
+``mbist_done``, ``mbist_fail``         ``clk``          func, mbist                 40% (377 ps)
+``scan_in``, ``scan_out``,             ``clk``          func, mbist    hold only    hold only
+chains 0 to 26
+``scan_in[27]``, ``scan_out[27]``      ``s_axis_aclk``  func, mbist    hold only    hold only
+every data and scan port               both, 5 ns       shift          40% (2 ns)   40% (2 ns)
+=====================================  ===============  =============  ===========  ============
+
+The scan ports carry no data outside ``shift``, so their setup checks
+are dropped there and only hold is timed. ``rst_n``,
+``s_axis_aresetn`` and ``mbist_start`` have no budget, since each
+enters a synchronizer. Inside the top their wires to the first stage
+are held within one ``clk`` period, so that a reset edge reaches every
+synchronizer of its domain in the same cycle.
+
+Every port of ``tfo_tile`` is driven or received by a register of the
+top's spine, and the top takes 60% of the period on each side. The
+tile's budgets are given in the following table, in ps, counted from
+the mean clock arrival at the tile's registers. Tile outputs are held
+to a 100 ps transition.
+
+==================================  ==========  ==========  ==========  ==========
+Ports                               Input max   Input min   Output max  Output min
+==================================  ==========  ==========  ==========  ==========
+every data and scan port (func)     566         20          566         0
+every data and scan port (shift)    3000        20          3000        0
+``scan_en`` (shift)                 3000        20          --          --
+==================================  ==========  ==========  ==========  ==========
+
+9. Power
+========
+
+9.1 Supply pins and bumps
+-------------------------
+
+The supply pins of both levels are given in the following table.
+
+============  ================  ======  ==========================================
+Level         Pins              Layer   Shapes
+============  ================  ======  ==========================================
+``tfo_top``   ``VDD``, ``VSS``  M9      straps across the full height of the
+                                        die, VDD and VSS alternating
+``tfo_tile``  ``VDD``, ``VSS``  M6      straps over the whole tile, reached from
+                                        the top's M7 straps
+============  ================  ======  ==========================================
+
+The IR analysis assumes VDD and VSS bumps in a checkerboard at 50 um
+pitch over the whole top, 52 bumps in all, so that bumps of one rail
+stand 71 um apart. Each bump is a pad of 20 um, modelled as feed points
+2.5 um apart on the M9 straps of its own net under the pad. The points
+are listed in ``signoff/tfo_top.bumps.toml``, which
+``flow/tfo_top/bumps.py`` writes from the top's grid. The SoC's bumps
+must land on the same positions over each instance, or the top's IR
+analysis must be repeated with the SoC's positions.
+
+9.2 IR drop share
+-----------------
+
+Static drop must stay within 3% per rail at 1.25 times the power-virus
+power, which is 2.4% at the virus power that is analyzed. The drops of
+the two levels add, and the limit is shared as the following table
+shows. The budget starts at the bumps, so drop in the package and on
+the board is outside it.
+
+=============  =======  ======================  ==================================
+Analysis       Limit    From                    To
+=============  =======  ======================  ==================================
+tile           0.6%     tile M6 pins            every tile cell
+top            1.8%     bumps                   tile M6 pins and the top's cells
+both levels    2.4%     bumps                   every cell of every instance
+=============  =======  ======================  ==================================
+
+Power is taken over the power window of the ``workload`` run
+(``virus_start_ns`` to ``virus_end_ns``). The power of each level over
+that window is ``power_mw`` in ``runs/signoff.csv``, per instance for
+the tile and with its eight tiles and SRAMs for the top. The measured
+drops of the last whole runs are kept in the run records in ``runs/``.
+
+10. SRAM estimates
+==================
+
+The five SRAMs are the kit's ``fakeram`` macros, which come with an
+abstract LEF and a typical-only Liberty view and no layout. The figures
+in the following table therefore rest on estimates.
+
+====================  ==========================  ==============  ===========  =========================
+Macro                 Instances                   Size (um)       Power        Models used
+====================  ==========================  ==============  ===========  =========================
+``fakeram7_2048x39``  ``u_capture_0``,            20.33 x 166.6   4 mW each    kit LEF and typical
+                      ``u_capture_1``                                          Liberty, project's
+                                                                               simulation model
+``fakeram_256x128``   ``u_reference``,            16.72 x 84.0    2.5 mW each  kit LEF and typical
+                      ``u_surface_0``,                                         Liberty, project's
+                      ``u_surface_1``                                          simulation model
+====================  ==========================  ==============  ===========  =========================
+
+The 15.5 mW of the five SRAMs enters every IR figure, so every drop is
+an estimate. Timing on SRAM paths uses the typical view at every corner
+with the 10% derate of section 3, and is an estimate too. The
+simulation models are the project's own (``tb/sram/``) and carry a
+fault that the testbench can switch on. The GDS of the top holds each
+SRAM as an empty cell, and the SoC must merge the real macro layouts.
+
+11. Hand-off files
+==================
+
+``make handoff`` packs each level into ``build/handoff/LEVEL/``, with
+the files in the following table. It is run after ``make signoff`` and
+``make views-top``, and builds nothing itself. It fails when a file is
+missing, when a view is older than the database it was written from,
+when a sign-off run did not read exactly the layout, views and
+constraints being packed, or when a pin list differs from the
+committed one.
+
+======================  ==================================================  =========================
+File                    Content                                             Source
+======================  ==================================================  =========================
+``LEVEL.gds``           layout, the tiles merged into the top               routed build
+``LEVEL.lef``           abstract, every layer blocked but the pins          ``make views-tile``,
+                                                                            ``make views-top``
+``LEVEL_ss.lib``,       timing view of each corner, each written alone      ``make views-tile``,
+``_tt.lib``,            from the ``func`` constraints without driving       ``make views-top``
+``_ff.lib``             cells, with scan and BIST arcs kept
+``LEVEL.v``             routed netlist without fill and tap cells           routed build
+``LEVEL_SS.spef``,      parasitics of each corner                           whole sign-off run
+``_TT.spef``,
+``_FF.spef``
+``LEVEL.MODE.sdc``      constraints of each mode (tile: ``func``,           ``constraints/``
+                        ``shift``; top: ``func``, ``shift``, ``mbist``)
+``LEVEL_pins.txt``      signal pins with edge, layer and position           ``make pin-lists``
+``MANIFEST.txt``        size and sha256 of every file, its source, the      ``make handoff``
+                        checkout's commit and the sign-off run's verdict
+======================  ==================================================  =========================
+
+``make pin-lists`` writes ``floorplan/tfo_tile_pins.txt`` and
+``floorplan/tfo_top_pins.txt`` from the routed DEFs, and fails when the
+tile's pins leave the order of ``floorplan/tile_pin_order.txt``.
+
+12. What was not checked
+========================
+
+The following were not checked, or rest on assumptions:
+
+* The views of ``tfo_top`` have not been read by a level above it. The
+  timing views leave out path exceptions given with ``-through`` or
+  ``-to``, so arcs near those exceptions may be tighter than the top's
+  own timing.
+* The kit's extraction rules have a single corner, so the SS, TT and FF
+  parasitics are the same file content, as the equal hashes in the
+  manifest show.
+* The SRAM figures of section 10 are estimates, and the GDS has no SRAM
+  layout.
+* Scan shift is simulated through every chain on the routed netlists.
+  Capture is timed in ``func`` but not simulated, and no test patterns
+  or fault coverage exist.
+* IR drop is static only. Dynamic drop and electromigration were not
+  analyzed, since the kit gives no current limits, and the package is
+  not modelled.
+* DRC was run with the flow's deck for the kit, which is not a
+  sign-off deck, and antennas were not checked, since the kit has no
+  antenna rules.
+* Misses that the sign-off command does not judge stand in
+  ``signoff/pending`` with their figures, and the verdict of each
+  level's run is in its hand-off manifest.
