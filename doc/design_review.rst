@@ -9,8 +9,8 @@ Design Review
 
 The following table lists every fault found in the plan, with its
 failing case, severity, fix and the run or script that covers it. Rows
-R1 to R12 come from the review of the first plan, and rows S1 to S5
-from the review of the revised plan.
+R1 to R12 come from the review of the first plan, rows S1 to S5 from
+the review of the revised plan, and row S6 from the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,9 @@ from the review of the revised plan.
      - The split is 0.6% for the tile and 1.8% for the top. Each bump
        is a 20 um pad modelled as feed points along its net's M9
        straps. M8 and M9 are wide, close to half of each layer per net.
+       As built, the deck caps their straps at 2 um, so each net takes
+       about a third of those layers, and the drop still meets the
+       split.
      - First routed grid of both levels with IR maps; a run record in
        ``runs/`` on the split; combined IR drop script
    * - R3
@@ -184,3 +187,15 @@ from the review of the revised plan.
        slew script fails on any pin above the limit.
      - Clock-slew script (``flow/lib/clock_slew.tcl``; 53.8 ps worst
        at the top, 37.9 ps in the tile)
+   * - S6
+     - low
+     - ``test_mode`` entered the top, ran through every spine stage into
+       every tile and was read by no logic. No flip-flop has an
+       asynchronous reset, there is no clock mux, and the clock gates
+       take ``scan_en``, so the pin had no function.
+     - ``test_mode`` is removed from both levels, the tile's pin order,
+       the constraints and the interface specification. The modes keep
+       their names, with ``scan_en`` and ``mbist_en`` alone under case
+       analysis.
+     - The testbench's runs, the scan shift simulation and the
+       four-state reset simulation, at both levels

@@ -26,7 +26,6 @@ Port                   Dir   Width    Clock          Function
 ``s_axis_tlast``       in    1        s_axis_aclk    last word of an ingress packet
 ``clk``                in    1        --             main clock, 1.06 GHz
 ``rst_n``              in    1        async          main reset, active low
-``test_mode``          in    1        static         reserved, 1 in mode ``shift``
 ``scan_en``            in    1        static         scan shift enable
 ``scan_in``            in    N        clk / aclk     scan chain inputs
 ``scan_out``           out   N        clk / aclk     scan chain outputs
@@ -300,8 +299,8 @@ first, so the dump has ``2 x Q x Nc`` data words.
 
 ``tfo_tile`` has the ports in the following table, in the order in which
 their pins lie along the tile's spine edge, from west to east in the
-unmirrored tile. Every port except ``scan_en`` and ``test_mode`` is
-registered inside the tile, and every output comes from a register.
+unmirrored tile. Every port except ``scan_en`` is registered inside
+the tile, and every output comes from a register.
 
 ====================  ====  =====  ==================================================
 Port                  Dir   Width  Function
@@ -310,7 +309,6 @@ Port                  Dir   Width  Function
 ``rst_n``             in    1      synchronous reset, active low
 ``tile_id``           in    3      tile number, tied in the top
 ``scan_en``           in    1      scan shift enable, not registered
-``test_mode``         in    1      test mode, not registered
 ``scan_in``           in    3      scan chain inputs
 ``bc_valid``          in    1      broadcast sample valid
 ``bc_first``          in    1      first sample of a pass
@@ -379,7 +377,7 @@ Reset               Minimum low time                            Clears
 ==================  ==========================================  ================
 ``rst_n``           64 ``clk`` cycles and 8 ``s_axis_aclk``     ``clk`` domain,
                     cycles                                      ingress FIFO
-``s_axis_aresetn``  8 ``s_axis_aclk`` cycles and 64 ``clk``      ingress domain,
+``s_axis_aresetn``  8 ``s_axis_aclk`` cycles and 64 ``clk``     ingress domain,
                     cycles                                      ingress FIFO
 ==================  ==========================================  ================
 

@@ -217,11 +217,11 @@ Ports                                         Clock            Input     Output
 5.3 Tile port budgets
 ---------------------
 
-Every tile port except ``scan_en`` and ``test_mode`` is registered inside
-the tile and driven or received by a register of the top's spine stage,
-so each transfer has one ``clk`` period (943.4 ps) shared by the two
-levels. Budgets count from the mean clock arrival at the tile's
-registers, and the top's tree is balanced to that arrival.
+Every tile port except ``scan_en`` is registered inside the tile and
+driven or received by a register of the top's spine stage, so each
+transfer has one ``clk`` period (943.4 ps) shared by the two levels.
+Budgets count from the mean clock arrival at the tile's registers, and
+the top's tree is balanced to that arrival.
 
 The top takes 60% of the period in both directions. Its input path is
 the spine register's clock-to-output (about 110 ps for SDFHx1 at SS)
@@ -243,7 +243,7 @@ Ports                                  Input max  Input min  Output max  Output 
 ``rst_n``, ``tile_id``, ``bc_*``,      566        20         566         0
 ``rt_*``, scan (func)
 All data ports (shift, 5 ns)           3000       20         3000        0
-``scan_en``, ``test_mode`` (shift)     3000       20         --          --
+``scan_en`` (shift)                    3000       20         --          --
 =====================================  =========  =========  ==========  ==========
 
 5.4 Resets
@@ -253,11 +253,9 @@ All data ports (shift, 5 ns)           3000       20         3000        0
 domain. Both are asynchronous and active low, and each passes a
 two-stage ``tfo_reset_sync`` in its own domain. Every flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an
-asynchronous reset. The synchronizers have no test bypass: their second
+asynchronous reset. The synchronizers have no test bypass. Their second
 stage is a scan flop, so scan controls each domain's reset, and in shift
-the scan enable selects the chain over the reset. ``test_mode`` is
-therefore reserved. It is held by case analysis in every mode and
-buffered to the tiles' pins, which keep their place in the pin order.
+the scan enable selects the chain over the reset.
 
 The reset reaches the east logic (surface control and result
 transmitter) from the end of the spine's reset pipeline, one register
@@ -301,21 +299,19 @@ The three modes each have their own SDC, with the case analysis given
 in the following table. The tile has the modes ``func`` and ``shift``
 only.
 
-==============  =========  ====================================  ========================
-Mode            Name       Case analysis                         Clocks
-==============  =========  ====================================  ========================
-functional      ``func``   ``test_mode`` 0, ``scan_en`` 0,       ``clk``, ``s_axis_aclk``
-                           ``mbist_en`` 0
-scan shift      ``shift``  ``test_mode`` 1, ``scan_en`` 1        both ports at 5 ns
-memory BIST     ``mbist``  ``mbist_en`` 1, ``test_mode`` 0,      ``clk``, ``s_axis_aclk``
-                           ``scan_en`` 0
-==============  =========  ====================================  ========================
+==============  =========  ==============================  ========================
+Mode            Name       Case analysis                   Clocks
+==============  =========  ==============================  ========================
+functional      ``func``   ``scan_en`` 0, ``mbist_en`` 0   ``clk``, ``s_axis_aclk``
+scan shift      ``shift``  ``scan_en`` 1                   both ports at 5 ns
+memory BIST     ``mbist``  ``mbist_en`` 1, ``scan_en`` 0   ``clk``, ``s_axis_aclk``
+==============  =========  ==============================  ========================
 
-``scan_en`` and ``test_mode`` are static in every mode. They are
-buffered from their ports to every tile and spine stage and never
-registered, because in ``shift`` every flip-flop shifts chain data.
-They are timed at 5 ns in ``shift``. The synchronized ``mbist_en``
-holds the functional logic of both domains in reset.
+``scan_en`` is static in every mode. It is buffered from its port to
+every tile and spine stage and never registered, because in ``shift``
+every flip-flop shifts chain data. It is timed at 5 ns in ``shift``.
+The synchronized ``mbist_en`` holds the functional logic of both domains
+in reset.
 
 6. Scan
 =======
@@ -327,6 +323,15 @@ data inverted once for each flop that it passed. Each chain holds one
 clock domain and at most about 2,000 flops, and never ends on the first
 stage of a synchronizer. Clock gates take ``scan_en`` on their test
 enable.
+
+The design has no test-mode input. Full scan needs none here, because
+no flip-flop has an asynchronous reset (the second stages of the reset
+synchronizers are scan flops that the chains control), there is no
+clock mux to bypass, and the clock gates take ``scan_en`` as their test
+enable. A ``test_mode`` pin entered the top, ran through every spine
+stage into every tile and was read by no logic. It was removed from
+both levels, the tile's pin order and the constraints, because it was a
+port and wires without a function.
 
 There are 28 chains. Each tile has three on ``clk``, which run straight
 to top scan ports, and the top has three on ``clk`` and one on
@@ -350,71 +355,110 @@ fail. BIST must pass on the final netlist.
 8. Floorplan
 ============
 
+The die areas of both levels are goals fixed at RTL freeze and held by
+the locked limits. They are given in the following table.
+
+=======  ===================  ==========  ===============
+Level    Outline (um)         Area (um2)  Goal (um2)
+=======  ===================  ==========  ===============
+tile     115.776 x 59.4       6,877       at most 6,880
+top      664.09 x 175.50      116,548     at most 116,600
+=======  ===================  ==========  ===============
+
 8.1 Tile
 --------
 
 The tile is a rectangle of about 2:1 at 58% utilization after routing.
 Scan flops add about 7% to the synthesized area and the clock tree and
-repair about 15%, so the outline is sized as the synthesized area x
-1.07 x 1.15 / 0.58, which is 2.12 times that area. At the present
-estimate of about 3,860 um2 this gives 8,190 um2, or 128 x 64 um. The
-outline is corrected from the first routed tile and then fixed. The
-routed tile must lie within 2 points of 58% utilization and within 5%
-of 2:1.
+repair about 7.5%, so the core is sized as the synthesized area x 1.07
+x 1.075 / 0.58, which is 1.98 times that area. The height is rounded up
+to an even number of rows, so that a mirrored tile keeps its rails in
+step, and the width up to a multiple of eight sites. A margin of four rows (1.08 um) on every side keeps the
+pins clear of the grid's straps. The allowance of 1.075 comes from the
+first routed tile, which read 54.2% with an allowance of 1.15, as
+1.15 x 54.2 / 58.
 
-The first routed tile came out at 54.2% with the allowance of 1.15, so
-the allowance for the tree and repair was corrected to 1.15 x 54.2 / 58,
-or 1.075. The corrected tile measures 115.776 x 59.4 um (aspect 1.95)
-and routes at 58.1%. This outline is fixed from RTL freeze on.
+The tile as built has a core of 113.616 x 57.24 um (212 rows) and an
+outline of 115.776 x 59.4 um, with an aspect of 1.95. It routes at
+58.1% utilization with 25,574 cells. The routed tile must lie within 2
+points of 58% utilization and within 5% of 2:1.
 
-All 147 ports lie on the south edge on M5, in the spine's pin order of
-section 5 of the interface specification. The order is kept in one file
-that the tile's pin placement and the top's spine both read. Inside, the input registers and rotators sit by the pins, the
-lanes fill the middle, and the squarers, ranker and output registers
-return to the pins. The tile routes on M1 to M6, and its power pins are
-M6 straps over its whole area.
+All 146 ports lie on the south edge on M5, in the middle half of the
+edge, in the spine's pin order of section 5 of the interface
+specification. The order is kept in one file that the tile's pin
+placement and the top's spine both read. Inside, the input registers
+and rotators sit by the pins, the lanes fill the middle, and the
+squarers, ranker and output registers return to the pins. The tile
+routes on M1 to M6, and its power pins are M6 straps over its whole
+area. The routed tile is shown in Figure 1.
+
+.. figure:: pictures/tfo_tile_routed.png
+   :alt: Routed tfo_tile
+
+   Figure 1. The routed tile of the final run.
 
 8.2 Top
 -------
 
-The top is arranged by the data flow, as the following table shows
-from west to east.
+The top is arranged by the data flow. Its regions are given in the
+following table from west to east.
 
-===============  ==========  ===========================  ===================================
-Region           Width (um)  Derivation                   Contents
-===============  ==========  ===========================  ===================================
-West SRAMs       62          2 x 20.33 + 16.72 = 57.4,    ``u_capture_0``, ``u_capture_1``,
-                             plus halos                   ``u_reference``, pins facing east
-West logic       35                                       ingress, decoder, capture and
-                                                          reference control, refinement,
-                                                          BIST, broadcast source
-Tile array       542         4 x 128 + 3 x 10             four columns of two tiles
-East logic       30                                       surface control, result transmitter
-East SRAMs       36          2 x 16.72 = 33.4, plus       ``u_surface_0``, ``u_surface_1``,
-                             halos                        pins facing west
-===============  ==========  ===========================  ===================================
+===============  ==========  ===============================  ===================================
+Region           Width (um)  Derivation                       Contents
+===============  ==========  ===============================  ===================================
+West SRAMs       66.02       2 x 20.33 + 16.72, and two       ``u_capture_0``, ``u_capture_1``,
+                             channels of 4.32                 ``u_reference``, pins facing east
+West logic       32.40                                        ingress, decoder, capture and
+                                                              reference control, refinement,
+                                                              BIST, broadcast source
+Tile array       492.26      4 x 115.776 + 3 x 9.72           four columns of two tiles
+East logic       27.00                                        surface control, result transmitter
+East SRAMs       37.76       2 x 16.72 + 4.32                 ``u_surface_0``, ``u_surface_1``,
+                                                              pins facing west
+===============  ==========  ===============================  ===================================
 
-The regions add to 705 um and the die is about 710 x 176 um. Its height
-is set by the 166.6 um capture macros. With the routed tile at
-115.776 um and the regions as built, the die is 664.09 x 175.50 um
-(116,548 um2); this area is fixed from RTL freeze on. Two surfaces stacked would need
-168 um, so they stand side by side. The SRAMs are flush with their core
-edges.
+The regions add to 655.44 um, which is rounded up to whole sites as a
+core width of 655.45 um. The core height is set by the 166.6 um capture
+macros and rounded up to 618 rows (166.86 um). A core margin of 4.32 um
+on every side gives the die of 664.09 x 175.50 um (116,548 um2).
+
+The capture macros stand in the south-west corner of the core, flush
+with its west and south edges. The reference and the two surfaces are
+centred on the spine, where the broadcast starts and the return bus
+ends, and ``u_surface_1`` is flush with the east core edge. The west
+macros are mirrored (MY), so that their pins face the logic east of
+them. Two surfaces stacked would need 168 um, so they stand side by
+side.
 
 The upper row of tiles is placed R0 and the lower row MX, so that all
-pins face the spine. The spine is the channel between the rows and
-holds the four spine stages, one per column. No channel between tiles
-is wider than 10 um, which gives a column pitch of about 138 um. Two
-rows of 64 um and the spine take 138 um of height, which leaves bands
-of about 19 um above and below the tile rows. These hold only fill,
-decap and the grid, because logic there could reach the spine only
-across the tiles.
+pins face the spine. The spine is the channel between the rows, 9.72 um
+(36 rows) high, and holds the four spine stages, each in a region along
+its own column. Two rows of 59.4 um and the spine take 128.52 um of the
+166.86 um core, which leaves bands of 19.17 um (71 rows) above and
+below the tile rows. A fence keeps logic out of these bands and out of
+the gaps between columns, because logic there could reach the spine
+only across the tiles. They hold only taps, fill, decap and the grid.
 
-At the tile's area per cell and with the same factors, the top's
-18,000 cells need about 5,700 um2, against about 16,000 um2 in the two
-logic regions and the spine. Top signals route up to M7, and M8 and M9
-carry power only. Ingress and result ports route over the SRAMs on M5
-to M7.
+The columns are 9.72 um apart, which gives a column pitch of
+115.776 + 9.72 = 125.50 um. Each tile is snapped to the 48 nm track
+grid of its M5 pins, which moves a column by up to 28 nm. The tiles
+stand at x = 102.768, 228.240, 353.760 and 479.232 um, with the lower
+row at y = 23.49 um and the upper row at y = 92.61 um, and the channels
+between columns measure 9.70 to 9.74 um against the limit of 10 um.
+
+At the routed tile's cell area (about 0.15 um2 a cell) and 58%
+utilization, the top's planned 18,000 cells need about 4,600 um2,
+against about 14,700 um2 in the two logic regions and the spine alone.
+As routed, the top's own cells take 3,705 um2. Top signals route up to
+M7, and M8 and M9 carry power only. Ingress and result ports route over
+the SRAMs on M5 to M7. The routed top is shown in Figure 2.
+
+.. figure:: pictures/tfo_top_routed.png
+   :alt: Routed tfo_top with its eight tiles
+
+   Figure 2. The routed top level of the final run, with the capture
+   and reference SRAMs on the west edge, the surfaces on the east edge
+   and the two rows of tiles facing the spine.
 
 9. Clock tree
 =============
@@ -438,16 +482,26 @@ built to meet this at SS, the slowest corner.
 ---------
 
 VDD and VSS bumps form a checkerboard at 50 um pitch over the whole
-top, about 48 in all on the die of 710 x 176 um, so bumps of one rail
-stand 71 um apart. Each bump is a pad of about 20 um, modelled as feed
-points along the M9 straps of its own net under its footprint, because
-M9 is thin (0.4 ohm a square) and a single point per bump overstates
-the drop about twofold. M9 straps run in VDD and VSS pairs under each
-column of bumps, so that every bump lands on a strap of its own net.
+top, centred on the die. Each bump is a pad of 20 um that must lie
+wholly on the die. The die of 664.09 x 175.50 um therefore holds 13
+columns and 4 rows, one more than (664.09 - 20) / 50 and
+(175.50 - 20) / 50 rounded down, which gives 52 bumps, 26 a rail. Their
+centres lie at x = 32.05 to 632.05 um and y = 12.75 to 162.75 um, and
+bumps of one rail stand 71 um apart on the diagonal.
 
-M8 and M9 carry only power and are wide, close to half of each layer
-for each net. M7 straps reach down to the tiles' M6 straps and to the
-top's own M5 and M6 grid. SRAM power pins are M4 stripes, reached by M5
+M7, M8 and M9 repeat a VDD and VSS pair of straps every 6.25 um, an
+eighth of the bump pitch, with a pair centred on the die's middle, so
+that every bump column meets the same straps. Each pad therefore covers
+three M9 straps of its own net. A bump is modelled as feed points along
+those straps under its footprint, nine on each strap at 2.5 um, which
+makes 27 points a bump and 702 a rail. A single point per bump would
+overstate the drop about twofold, because M9 is thin (0.4 ohm a
+square).
+
+M8 and M9 carry only power. Their straps are 2 um wide, the widest that
+the deck allows, with 1.125 um between them, so each net takes about a
+third of each layer. M7 straps reach down to the tiles' M6 straps and to
+the top's own M5 and M6 grid. SRAM power pins are M4 stripes, reached by M5
 straps over each macro. Standard-cell rails are M1 and M2 at both
 levels. The tile's first grid leaves room on M5 and M6 for the straps
 that ECOs add over hot spots.
@@ -484,10 +538,14 @@ actual M7-M6 vias, and the drop at every cell of every instance must
 stay within 2.4% per rail.
 
 Hot spots are expected where lanes and their clock buffers crowd, and
-they differ by instance because the column pitch of 138 um meets the
-50 um bumps at different offsets. ECOs on the routed databases clear
-them with added straps and vias and by spreading clock buffers. IR maps
-are kept before and after each ECO.
+they differ by instance. One row of bumps crosses each row of tiles.
+The column pitch of 125.50 um is two and a half bump pitches, so,
+counting columns from the west, two bump columns cross the tiles of
+columns 0 and 2 and three cross those of columns 1 and 3. Columns 2 and
+3 see the bumps within 1 um of where columns 0 and 1 see them, but with
+the rails swapped. ECOs on the routed databases clear them with added
+straps and vias and by spreading clock buffers. IR maps are kept before
+and after each ECO.
 
 11. Verification and sign-off
 =============================
