@@ -228,6 +228,8 @@ def main():
     parser.add_argument("--limits", help="configuration whose [power] macro_mw gives macros a fixed power")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for cell heights")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--power-scale", type=float, default=1.0,
+                        help="factor on every cell's and macro's power")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -281,6 +283,7 @@ def main():
     missing = []
 
     def add(hier, master, status, x, y, orient, watts, level):
+        watts *= args.power_scale
         index = len(names)
         new = "c%d" % index
         lines.append("    - %s %s + %s ( %d %d ) %s ;\n" % (new, master, status, x, y, orient))
@@ -364,6 +367,8 @@ def main():
     for level, (count, watts) in totals.items():
         summary.append("%-6s %7d cells, %.3f mW" % (level, count, 1000.0 * watts))
     summary.append("total  %.3f mW" % (1000.0 * sum(watts for _, watts in totals.values())))
+    if args.power_scale != 1.0:
+        summary.append("power  scaled by %.3f" % args.power_scale)
     with open(os.path.join(args.out, "summary.txt"), "w") as out:
         out.write("\n".join(summary) + "\n")
     print("flat grid: " + "; ".join(summary))

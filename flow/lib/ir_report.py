@@ -11,6 +11,11 @@
 #            cells and over each block instance, draws a map of the
 #            drop, and fails when a net exceeds the limit or when a cell
 #            with power has no voltage
+#   levels   splits the combined drop by level: the block alone, as
+#            its own sign-off run solved it from its straps, and the
+#            rest (the combined drop less the block's own, at every cell
+#            of every instance, and the top's own cells as they are),
+#            with a map of each
 #
 # Every verdict line begins with 'combined ir:' or 'FAIL:'.
 
@@ -179,9 +184,10 @@ def report(args):
             # any level; red is the worst cell's bin
             os.makedirs(args.map_dir, exist_ok=True)
             picture = os.path.join(args.map_dir, "combined_ir_%s.png" % net.lower())
-            top_of_scale = max(overall, 0.01)
+            top_of_scale = args.map_scale or max(overall, 0.01)
             draw(picture, die, cells, top_of_scale, args.bin)
-            lines.append("combined ir: %s map %s (blue 0 to red %.3f %%, the worst)" % (net, picture, top_of_scale))
+            lines.append("combined ir: %s map %s (blue 0 to red %.3f %%%s)" % (
+                net, picture, top_of_scale, "" if args.map_scale else ", the worst"))
     text = "\n".join(lines)
     print(text)
     with open(os.path.join(args.dir, "report.txt"), "w") as out:
@@ -190,6 +196,85 @@ def report(args):
         print("combined ir: FAIL, %d failed" % failures)
         sys.exit(1)
     print("combined ir: PASS")
+
+
+# ---------------------------------------------------------------------
+# Drop by level
+# ---------------------------------------------------------------------
+def read_voltages(path, net, volts, power_nets):
+    """Worst drop (percent) and place of each instance in a voltage file."""
+    if not os.path.isfile(path):
+        fail("%s cannot be read" % path)
+    cells = {}
+    with open(path) as source:
+        reader = csv.reader(source)
+        head = next(reader, None)
+        if not head or head[0] != "Instance" or head[-1] != "Voltage":
+            fail("%s: unexpected header %s" % (path, head))
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(head):
+                fail("%s:%d: %d fields" % (path, number, len(row)))
+            drop = volts - float(row[-1]) if net in power_nets else float(row[-1])
+            share = 100.0 * drop / volts
+            name = row[0].replace("\\", "")
+            if name not in cells or share > cells[name][2]:
+                cells[name] = (float(row[3]), float(row[4]), share)
+    if not cells:
+        fail("%s holds no cell" % path)
+    return cells
+
+
+def levels(args):
+    names = {}
+    path = os.path.join(args.dir, "names.tsv")
+    if not os.path.isfile(path):
+        fail("%s cannot be read" % path)
+    with open(path) as source:
+        for row in csv.DictReader(source, delimiter="\t"):
+            names[row["name"]] = row
+    die = read_die(os.path.join(args.dir, "flat.def"), args.units)
+    block_die = read_die(args.block_def, args.units)
+    os.makedirs(args.out, exist_ok=True)
+
+    lines = []
+    for net in args.nets:
+        combined = read_voltages(os.path.join(args.dir, "%s.voltage.csv" % net), net, args.volts, args.power_nets)
+        block = read_voltages(os.path.join(args.block_ir, "%s.voltage.csv" % net), net, args.volts, args.power_nets)
+        rest_cells = []
+        worst_rest = {}
+        missing = 0
+        for name, (x, y, share) in combined.items():
+            row = names.get(name)
+            if row is None:
+                fail("%s: cell %s is not in names.tsv" % (net, name))
+            if row["level"] == "block":
+                part, local = row["hierarchical"].split("/", 1)
+                if local not in block:
+                    missing += 1
+                    continue
+                share -= block[local][2]
+            else:
+                part = "top"
+            rest_cells.append((x, y, share))
+            if part not in worst_rest or share > worst_rest[part]:
+                worst_rest[part] = share
+        if missing:
+            fail("%s: %d block cells have no voltage in %s" % (net, missing, args.block_ir))
+        block_worst = max(value[2] for value in block.values())
+        rest_worst = max(worst_rest.values())
+        lines.append("ir levels: %s block alone worst %.3f %% (its own sign-off solve)" % (net, block_worst))
+        for part in sorted(worst_rest, key=lambda key: (key != "top", key)):
+            lines.append("ir levels: %s above the block %-9s worst %.3f %%" % (net, part, worst_rest[part]))
+        picture = os.path.join(args.out, "block_ir_%s.png" % net.lower())
+        draw(picture, block_die, list(block.values()), max(block_worst, 0.01), args.bin / 2)
+        lines.append("ir levels: %s map %s (blue 0 to red %.3f %%)" % (net, picture, block_worst))
+        picture = os.path.join(args.out, "above_block_ir_%s.png" % net.lower())
+        draw(picture, die, rest_cells, max(rest_worst, 0.01), args.bin)
+        lines.append("ir levels: %s map %s (blue 0 to red %.3f %%)" % (net, picture, rest_worst))
+    text = "\n".join(lines)
+    print(text)
+    with open(os.path.join(args.out, "levels.txt"), "w") as out:
+        out.write(text + "\n")
 
 
 def main():
@@ -210,9 +295,22 @@ def main():
     verdict.add_argument("--units", type=int, default=1000)
     verdict.add_argument("--map-dir")
     verdict.add_argument("--bin", type=float, default=2.0, help="map cell in um")
+    verdict.add_argument("--map-scale", type=float, help="drop in percent shown red; the worst by default")
+    split = commands.add_parser("levels")
+    split.add_argument("--dir", required=True, help="output folder of the combined analysis")
+    split.add_argument("--block-ir", required=True, help="folder of the block's own NET.voltage.csv")
+    split.add_argument("--block-def", required=True, help="the block's layout, for its outline")
+    split.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    split.add_argument("--power-nets", nargs="+", default=["VDD"])
+    split.add_argument("--volts", type=float, required=True)
+    split.add_argument("--units", type=int, default=1000)
+    split.add_argument("--bin", type=float, default=2.0, help="map cell in um")
+    split.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "sources":
         sources(args)
+    elif args.command == "levels":
+        levels(args)
     else:
         report(args)
 

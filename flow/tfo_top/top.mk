@@ -121,3 +121,81 @@ top-combined-ir:
 	$(PYTHON) flow/lib/ir_report.py report --dir $(IR_OUT) --volts $(IR_VOLTS) --limit $(IR_LIMIT) \
 	  --map-dir $(IR_OUT) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# IR hot spots, drop at a scaled power and the tile's strap ECO
+# ---------------------------------------------------------------------
+# A hot spot is a group of cells at or above a fixed share of the worst
+# combined drop. HOT_SPOT_THRESHOLD takes 'auto' (0.8 of each rail's
+# worst) or the threshold.txt of an earlier run, so that the threshold
+# of the frozen design is applied again after an ECO.
+IR_EXTRAS = hot-spots combined-ir-scaled combined-ir-eco ir-levels
+
+.PHONY: $(addsuffix -top,$(IR_EXTRAS)) $(addprefix top-,$(IR_EXTRAS)) eco-ir-tile tile-eco-ir
+$(addsuffix -top,$(IR_EXTRAS)):
+	@$(MAKE) --no-print-directory BLOCK=tfo_top top-$(@:-top=)
+
+eco-ir-tile:
+	@$(MAKE) --no-print-directory BLOCK=tfo_tile tile-eco-ir
+
+HOT_SPOT_THRESHOLD ?= auto
+HOT_SPOT_OUT       ?= $(IR_OUT)/hot_spots
+IR_BLOCK_DEF       ?= $(SIGNOFF_OUT)/tfo_tile/layout/final.def
+IR_POWER_SCALE     ?= 1.25
+IR_SCALED_LIMIT     = 3.0
+IR_SCALED_OUT      ?= $(TOP_DIR)/combined_ir_scaled
+IR_ECO_DEF         ?= build/tfo_tile/eco_ir/tfo_tile.def
+IR_ECO_OUT         ?= $(TOP_DIR)/combined_ir_eco
+IR_LEVELS_OUT      ?= $(IR_OUT)/levels
+
+# One combined analysis: output folder, block DEF, power scale, limit
+define combined_ir_run
+	@mkdir -p $(1)
+	$(PYTHON) flow/lib/flat_grid.py --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
+	  --block-def $(2) --block tfo_tile --power-scale $(3) \
+	  --top-power $(SIGNOFF_OUT)/tfo_top/power/instances.tsv \
+	  --block-power $(SIGNOFF_OUT)/tfo_tile/power/instances.tsv \
+	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(1)
+	@status=0; \
+	for net in VDD VSS; do \
+	  $(PYTHON) flow/lib/ir_report.py sources --toml $(IR_BUMPS) --net $$net \
+	    --volts $$([ $$net = VDD ] && echo $(IR_VOLTS) || echo 0) --out $(1)/$$net.sources || status=1; \
+	done; \
+	for net in VDD VSS; do \
+	  IR_DIR=$(1) IR_NET=$$net IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(1)/$$net.sources \
+	  IR_RC_FILE=$(IR_RC_FILE) $(PNR_RUN) flow/lib/combined_ir.tcl > $(1)/$$net.log 2>&1 & \
+	done; \
+	wait; \
+	grep -h -E '^(FAIL|combined ir):' $(1)/VDD.log $(1)/VSS.log || true; \
+	$(PYTHON) flow/lib/ir_report.py report --dir $(1) --volts $(IR_VOLTS) --limit $(4) \
+	  --map-dir $(1) || status=1; \
+	exit $$status
+endef
+
+top-combined-ir-scaled:
+	$(call combined_ir_run,$(IR_SCALED_OUT),$(IR_BLOCK_DEF),$(IR_POWER_SCALE),$(IR_SCALED_LIMIT))
+
+top-combined-ir-eco:
+	$(call combined_ir_run,$(IR_ECO_OUT),$(IR_ECO_DEF),1.0,$(IR_LIMIT))
+
+top-hot-spots:
+	$(PYTHON) flow/lib/hot_spots.py --dir $(IR_OUT) --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
+	  --block-def $(IR_BLOCK_DEF) --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) \
+	  --bumps $(IR_BUMPS) --volts $(IR_VOLTS) --threshold $(HOT_SPOT_THRESHOLD) --out $(HOT_SPOT_OUT)
+
+top-ir-levels:
+	$(PYTHON) flow/lib/ir_report.py levels --dir $(IR_OUT) --block-ir $(SIGNOFF_OUT)/tfo_tile/ir \
+	  --block-def $(IR_BLOCK_DEF) --volts $(IR_VOLTS) --out $(IR_LEVELS_OUT)
+
+# The routed tile is read from final/ and never written there
+ECO_IR_INPUT  ?= $(FINAL).odb
+ECO_IR_OUTPUT ?= $(BLOCK_DIR)/eco_ir
+ECO_IR_SPOTS  ?= build/tfo_top/combined_ir/hot_spots/hot_spots.tsv
+ECO_IR_KEEP_CLOCKS ?= 0
+
+tile-eco-ir:
+	@mkdir -p $(ECO_IR_OUTPUT)
+	ECO_IR_INPUT=$(ECO_IR_INPUT) ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) ECO_IR_SPOTS=$(ECO_IR_SPOTS) \
+	ECO_IR_KEEP_CLOCKS=$(ECO_IR_KEEP_CLOCKS) \
+	  $(PNR_RUN) flow/tfo_tile/eco/eco_ir.tcl > $(ECO_IR_OUTPUT)/eco_ir.log 2>&1 || { tail -n 20 $(ECO_IR_OUTPUT)/eco_ir.log; exit 1; }
+	@grep -E '^(FAIL|eco ir):' $(ECO_IR_OUTPUT)/eco_ir.log
