@@ -1092,6 +1092,425 @@ module tfo_tb;
   endtask
 
   // ===================================================================
+  // Tile at its own ports
+  // ===================================================================
+
+  // A second tile, driven by the bench, takes what the top never sends a
+  // tile: stalls within a pass, a reset within a pass while the broadcast
+  // runs on, and sums that sit at the edge of the magnitude's truncation.
+  localparam int  LANES             = tfo_pkg::LANES;
+  localparam int  RESULTS           = 2 * LANES;
+  localparam int  TILE_PASSES       = 4;
+  localparam int  TILE_RESET_CYCLES = 8;
+  localparam int  PEAK_WAIT_CYCLES  = 16;
+  localparam int  LONGEST_DELAY     = (LANES - 1) * 8;
+  localparam real PI                = 3.14159265358979323846;
+
+  // Its clock runs only while it is tested, to keep the other runs fast
+  bit          tile_clock_on;
+  logic        tile_clk;
+  logic        tile_rst_n;
+  logic [2:0]  tile_number;
+  logic        tile_bc_valid;
+  logic        tile_bc_first;
+  logic        tile_bc_last;
+  logic [23:0] tile_bc_sample;
+  logic [3:0]  tile_bc_chip;
+  logic        tile_bc_chip_valid;
+  logic        tile_bc_param_valid;
+  logic [1:0]  tile_bc_param_sel;
+  logic [15:0] tile_bc_param_data;
+  logic        tile_bc_unload;
+  logic        tile_peak_valid;
+  logic [31:0] tile_peak_mag;
+  logic [7:0]  tile_peak_hyp;
+  logic        tile_res_valid;
+  logic [7:0]  tile_res_hyp;
+  logic [31:0] tile_res_mag;
+  logic [2:0]  tile_scan_out;
+
+  assign tile_clk = clk && tile_clock_on;
+
+  tfo_tile direct_tile (
+    .clk            (tile_clk),
+    .rst_n          (tile_rst_n),
+    .tile_id        (tile_number),
+    .scan_en        (scan_en),
+    .scan_in        (3'b000),
+    .bc_valid       (tile_bc_valid),
+    .bc_first       (tile_bc_first),
+    .bc_last        (tile_bc_last),
+    .bc_sample      (tile_bc_sample),
+    .bc_chip        (tile_bc_chip),
+    .bc_chip_valid  (tile_bc_chip_valid),
+    .bc_param_valid (tile_bc_param_valid),
+    .bc_param_sel   (tile_bc_param_sel),
+    .bc_param_data  (tile_bc_param_data),
+    .bc_unload      (tile_bc_unload),
+    .rt_peak_valid  (tile_peak_valid),
+    .rt_peak_mag    (tile_peak_mag),
+    .rt_peak_hyp    (tile_peak_hyp),
+    .rt_res_valid   (tile_res_valid),
+    .rt_res_hyp     (tile_res_hyp),
+    .rt_res_mag     (tile_res_mag),
+    .scan_out       (tile_scan_out)
+  );
+
+  // Checks of the tile's outputs
+  bit tile_watch;
+  bit tile_done;
+  bit peak_due;
+  int peak_pass;
+  int peak_earliest;
+  int peak_latest;
+  int tile_peaks;
+  bit unload_due;
+  int unload_pass;
+  int unload_first;
+  int tile_results;
+
+  logic [31:0] tile_random;
+
+  function automatic int tile_draw(input int range);
+    tile_random = next_random(tile_random);
+    return int'(tile_random % range);
+  endfunction
+
+  // Passes, each with its own window, reference and parameters
+  logic [23:0] tile_sample   [0:TILE_PASSES-1][0:SAMPLES-1];
+  logic [3:0]  tile_chip     [0:TILE_PASSES-1][0:SAMPLES-1];
+  bit          tile_stall    [0:TILE_PASSES-1][0:SAMPLES-1];
+  logic [15:0] tile_f0       [0:TILE_PASSES-1];
+  logic [15:0] tile_fs       [0:TILE_PASSES-1];
+  logic [1:0]  tile_code     [0:TILE_PASSES-1];
+  int          tile_tau0     [0:TILE_PASSES-1];
+  logic [31:0] tile_expected [0:TILE_PASSES-1][0:RESULTS-1];
+  int          tile_best     [0:TILE_PASSES-1];
+
+  // ===================================================================
+  // Tile model
+  // ===================================================================
+
+  int cosine_table [0:255];
+  int sine_table   [0:255];
+  int rotated_i    [0:SAMPLES-1];
+  int rotated_q    [0:SAMPLES-1];
+
+  function automatic int round_away(input real value);
+    if (value < 0.0) begin
+      return -int'($floor(0.5 - value));
+    end
+    return int'($floor(value + 0.5));
+  endfunction
+
+  task automatic make_tables();
+    for (int angle = 0; angle < 256; angle++) begin
+      cosine_table[angle] = round_away(2047.0 * $cos(2.0 * PI * angle / 256.0));
+      sine_table[angle]   = round_away(2047.0 * $sin(2.0 * PI * angle / 256.0));
+    end
+  endtask
+
+  function automatic logic [7:0] tile_hyp(input int result);
+    return {tile_number, result >= LANES, 4'(result % LANES)};
+  endfunction
+
+  // Magnitudes of the tile's results, by the formulas of the interface
+  task automatic model_tile_pass(input int pass);
+    logic [15:0] frequency;
+    logic [15:0] phase;
+    int          step;
+    int          sample_i;
+    int          sample_q;
+    int          angle;
+    int          index;
+    int          chip_i;
+    int          chip_q;
+    int          sum_i;
+    int          sum_q;
+    int          result;
+    longint      square;
+    step = 1 << tile_code[pass];
+    tile_best[pass] = 0;
+    for (int k = 0; k < 2; k++) begin
+      frequency = tile_f0[pass] + 16'(2 * int'(tile_number) + k) * tile_fs[pass];
+      phase     = 16'd0;
+      for (int n = 0; n < SAMPLES; n++) begin
+        sample_i     = int'(signed'(tile_sample[pass][n][11:0]));
+        sample_q     = int'(signed'(tile_sample[pass][n][23:12]));
+        angle        = int'(phase[15:8]);
+        rotated_i[n] = (sample_i * cosine_table[angle] + sample_q * sine_table[angle]) >>> 11;
+        rotated_q[n] = (sample_q * cosine_table[angle] - sample_i * sine_table[angle]) >>> 11;
+        phase        = phase + frequency;
+      end
+      for (int d = 0; d < LANES; d++) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int n = 0; n < SAMPLES; n++) begin
+          index = n - tile_tau0[pass] - d * step;
+          if (index >= 0 && index < SAMPLES) begin
+            chip_i = 2 * int'(tile_chip[pass][index][1:0]) - 3;
+            chip_q = 2 * int'(tile_chip[pass][index][3:2]) - 3;
+            sum_i  = sum_i + rotated_i[n] * chip_i + rotated_q[n] * chip_q;
+            sum_q  = sum_q + rotated_q[n] * chip_i - rotated_i[n] * chip_q;
+          end
+        end
+        result = k * LANES + d;
+        square = longint'(sum_i >>> 12) * longint'(sum_i >>> 12)
+               + longint'(sum_q >>> 12) * longint'(sum_q >>> 12);
+        tile_expected[pass][result] = 32'(square);
+        if (tile_expected[pass][result] > tile_expected[pass][tile_best[pass]]) begin
+          tile_best[pass] = result;
+        end
+      end
+    end
+  endtask
+
+  // Full-scale random window and reference, with a stall before about
+  // one sample in 64
+  task automatic random_tile_pass(input int pass, input bit stalls);
+    tile_f0[pass]   = 16'(tile_draw(65536));
+    tile_fs[pass]   = 16'(tile_draw(65536));
+    tile_code[pass] = 2'(tile_draw(4));
+    tile_tau0[pass] = tile_draw(1500);
+    for (int n = 0; n < SAMPLES; n++) begin
+      tile_random          = next_random(tile_random);
+      tile_sample[pass][n] = tile_random[23:0];
+      tile_chip[pass][n]   = tile_random[27:24];
+      tile_stall[pass][n]  = stalls && n > 0 && tile_draw(64) == 0;
+    end
+    model_tile_pass(pass);
+  endtask
+
+  // Every sample is 0 but one, (-1, 0) at a frequency of 0, against chips
+  // of +1 - j. Each result then has AI = AQ = -1, one unit below the step
+  // of the 12-bit truncation, so a lane sum that comes out even a unit or
+  // two high changes its magnitude of 2. The equal magnitudes also make
+  // the first result the peak.
+  task automatic edge_tile_pass(input int pass);
+    int single;
+    tile_f0[pass]   = 16'd0;
+    tile_fs[pass]   = 16'd0;
+    tile_code[pass] = 2'(tile_draw(4));
+    tile_tau0[pass] = tile_draw(1000);
+    single          = tile_tau0[pass] + LONGEST_DELAY + 1 + tile_draw(SAMPLES - tile_tau0[pass] - LONGEST_DELAY - 1);
+    for (int n = 0; n < SAMPLES; n++) begin
+      tile_sample[pass][n] = (n == single) ? {12'd0, 12'hFFF} : 24'd0;
+      tile_chip[pass][n]   = {2'd1, 2'd2};
+      tile_stall[pass][n]  = 0;
+    end
+    model_tile_pass(pass);
+  endtask
+
+  // ===================================================================
+  // Tile driver
+  // ===================================================================
+
+  int tile_clock;
+
+  always @(posedge tile_clk) begin
+    tile_clock <= tile_clock + 1;
+  end
+
+  // Data inputs carry noise while their strobe is low
+  task automatic tile_edge();
+    @(posedge tile_clk);
+    #(period_ns / 4.0);
+    tile_random         = next_random(tile_random);
+    tile_bc_valid       = 1'b0;
+    tile_bc_first       = 1'b0;
+    tile_bc_last        = 1'b0;
+    tile_bc_sample      = tile_random[23:0];
+    tile_bc_chip        = tile_random[27:24];
+    tile_bc_chip_valid  = tile_random[28];
+    tile_bc_param_valid = 1'b0;
+    tile_bc_param_sel   = tile_random[30:29];
+    tile_bc_param_data  = tile_random[15:0];
+    tile_bc_unload      = 1'b0;
+  endtask
+
+  task automatic tile_idle(input int cycles);
+    repeat (cycles) begin
+      tile_edge();
+    end
+  endtask
+
+  task automatic tile_reset();
+    tile_edge();
+    tile_rst_n = 1'b0;
+    tile_idle(TILE_RESET_CYCLES - 1);
+    tile_edge();
+    tile_rst_n = 1'b1;
+  endtask
+
+  function automatic logic [15:0] tile_parameter(input int pass, input int word);
+    case (word)
+      0:       return tile_f0[pass];
+      1:       return tile_fs[pass];
+      default: return {14'd0, tile_code[pass]};
+    endcase
+  endfunction
+
+  // The three words in consecutive cycles, the first in the current one
+  task automatic tile_parameters(input int pass);
+    for (int word = 0; word < 3; word++) begin
+      if (word > 0) begin
+        tile_edge();
+      end
+      tile_bc_param_valid = 1'b1;
+      tile_bc_param_sel   = 2'(word);
+      tile_bc_param_data  = tile_parameter(pass, word);
+    end
+  endtask
+
+  // One pass. The words of pass next go out from sample next_at, and
+  // bc_unload for pass unload at sample unload_at. From sample cut_at the
+  // tile is held in reset while the broadcast runs on to bc_last, and the
+  // words of pass next follow the reset at once.
+  task automatic tile_pass(input int pass, input int next, input int next_at,
+                           input int unload, input int unload_at, input int cut_at);
+    int sample;
+    int stall_left;
+    int reset_left;
+    int word;
+    int index;
+    bit cut;
+    sample     = 0;
+    stall_left = 0;
+    reset_left = 0;
+    word       = 3;
+    cut        = 0;
+    while (sample < SAMPLES) begin
+      tile_edge();
+
+      if (sample == cut_at && !cut) begin
+        cut        = 1;
+        reset_left = TILE_RESET_CYCLES;
+      end
+      if (reset_left > 0) begin
+        tile_rst_n = 1'b0;
+        reset_left--;
+      end else if (tile_rst_n == 1'b0) begin
+        tile_rst_n = 1'b1;
+        word       = 0;
+      end
+
+      if (sample == next_at && !cut) begin
+        word = 0;
+      end
+      if (word < 3 && next >= 0 && tile_rst_n) begin
+        tile_bc_param_valid = 1'b1;
+        tile_bc_param_sel   = 2'(word);
+        tile_bc_param_data  = tile_parameter(next, word);
+        word++;
+      end
+
+      if (sample == unload_at && unload >= 0) begin
+        tile_bc_unload = 1'b1;
+        unload_due     = 1;
+        unload_pass    = unload;
+        unload_first   = tile_clock + 2 * LANES * int'(tile_number) + 3;
+        unload_at      = -1;
+      end
+
+      if (stall_left > 0) begin
+        stall_left--;
+      end else begin
+        index              = sample - tile_tau0[pass];
+        tile_bc_valid      = 1'b1;
+        tile_bc_first      = sample == 0;
+        tile_bc_last       = sample == SAMPLES - 1;
+        tile_bc_sample     = tile_sample[pass][sample];
+        tile_bc_chip       = (index >= 0) ? tile_chip[pass][index] : 4'h0;
+        tile_bc_chip_valid = index >= 0;
+        if (sample == SAMPLES - 1 && !cut) begin
+          peak_due      = 1;
+          peak_pass     = pass;
+          peak_earliest = tile_clock + 2;
+          peak_latest   = tile_clock + 1 + PEAK_WAIT_CYCLES;
+        end
+        sample++;
+        if (sample < SAMPLES && tile_stall[pass][sample]) begin
+          stall_left = 1 + tile_draw(3);
+        end
+      end
+    end
+  endtask
+
+  // Unload once the peak is in, and wait for every result
+  task automatic tile_unload(input int pass);
+    while (peak_due) begin
+      tile_edge();
+    end
+    tile_edge();
+    tile_bc_unload = 1'b1;
+    unload_due     = 1;
+    unload_pass    = pass;
+    unload_first   = tile_clock + 2 * LANES * int'(tile_number) + 3;
+    while (unload_due) begin
+      tile_edge();
+    end
+  endtask
+
+  // ===================================================================
+  // Tile checks
+  // ===================================================================
+
+  // Outputs are 0 while not valid. A peak comes once for each pass that
+  // began with bc_first and ended with bc_last, within 16 cycles of
+  // bc_last leaving the input register, and results come only in their
+  // turn, U + 2 x LANES x tile_id + i + 2.
+  always @(negedge tile_clk) begin
+    int result;
+    if (tile_watch) begin
+      if ($isunknown({tile_peak_valid, tile_res_valid})) begin
+        fail($sformatf("tile rt_peak_valid %b or rt_res_valid %b unknown", tile_peak_valid, tile_res_valid));
+      end
+      if (tile_peak_valid !== 1'b1 && {tile_peak_hyp, tile_peak_mag} !== 40'd0) begin
+        fail($sformatf("tile rt_peak_hyp %h rt_peak_mag %h while rt_peak_valid is low", tile_peak_hyp, tile_peak_mag));
+      end
+      if (tile_res_valid !== 1'b1 && {tile_res_hyp, tile_res_mag} !== 40'd0) begin
+        fail($sformatf("tile rt_res_hyp %h rt_res_mag %h while rt_res_valid is low", tile_res_hyp, tile_res_mag));
+      end
+
+      // Peak
+      if (tile_peak_valid === 1'b1) begin
+        if (!peak_due || tile_clock < peak_earliest) begin
+          fail("tile rt_peak_valid with no pass ended");
+        end else begin
+          if (tile_peak_mag !== tile_expected[peak_pass][tile_best[peak_pass]] ||
+              tile_peak_hyp !== tile_hyp(tile_best[peak_pass])) begin
+            fail($sformatf("tile peak of pass %0d: expected hyp %h mag %0d, seen hyp %h mag %0d", peak_pass,
+                           tile_hyp(tile_best[peak_pass]), tile_expected[peak_pass][tile_best[peak_pass]],
+                           tile_peak_hyp, tile_peak_mag));
+          end
+          peak_due = 0;
+          tile_peaks++;
+        end
+      end else if (peak_due && tile_clock > peak_latest) begin
+        fail($sformatf("tile peak of pass %0d not out %0d cycles after bc_last", peak_pass, PEAK_WAIT_CYCLES));
+        peak_due = 0;
+      end
+
+      // Results
+      result = tile_clock - unload_first;
+      if (unload_due && result >= 0 && result < RESULTS) begin
+        if (tile_res_valid !== 1'b1 || tile_res_hyp !== tile_hyp(result) ||
+            tile_res_mag !== tile_expected[unload_pass][result]) begin
+          fail($sformatf("tile result %0d of pass %0d: expected hyp %h mag %0d, seen valid %b hyp %h mag %0d",
+                         result, unload_pass, tile_hyp(result), tile_expected[unload_pass][result],
+                         tile_res_valid, tile_res_hyp, tile_res_mag));
+        end
+        tile_results++;
+        if (result == RESULTS - 1) begin
+          unload_due = 0;
+        end
+      end else if (tile_res_valid === 1'b1) begin
+        fail($sformatf("tile result word hyp %h out of its turn", tile_res_hyp));
+      end
+    end
+  end
+
+  // ===================================================================
   // Tests
   // ===================================================================
 
@@ -1133,6 +1552,41 @@ module tfo_tb;
     end
   endtask
 
+  // Passes at the tile's own ports: A with stalls and the words of B
+  // under it, B straight after A with A unloaded under it, C cut by a
+  // reset, and D straight after the bc_last of C
+  task automatic test_tile();
+    random_tile_pass(0, 1);
+    edge_tile_pass(1);
+    random_tile_pass(2, 0);
+    random_tile_pass(3, 1);
+
+    // Reset from the start state, then again with every clock gate closed
+    @(negedge clk);
+    tile_clock_on = 1;
+    tile_reset();
+    tile_watch = 1;
+    tile_idle(32);
+    tile_reset();
+    tile_parameters(0);
+
+    tile_pass(0, 1, 1 + tile_draw(SAMPLES - 8), -1, -1, -1);
+    tile_pass(1, -1, -1, 0, PEAK_WAIT_CYCLES + 8 + tile_draw(1000), -1);
+    tile_unload(1);
+    tile_pass(2, 3, -1, -1, -1, 100 + tile_draw(1500));
+    tile_pass(3, -1, -1, -1, -1, -1);
+    tile_unload(3);
+    tile_idle(32);
+
+    if (tile_peaks != 3 || tile_results != 3 * RESULTS) begin
+      fail($sformatf("tile gave %0d peaks and %0d results, expected 3 and %0d", tile_peaks, tile_results,
+                     3 * RESULTS));
+    end
+    note($sformatf("tile %0d at its ports: %0d peaks and %0d results checked", tile_number, tile_peaks,
+                   tile_results));
+    tile_done = 1;
+  endtask
+
   task automatic test_corners();
     int         reference;
     int         window;
@@ -1146,6 +1600,11 @@ module tfo_tb;
     load_results("short", short_results);
     load_case("corners", 1, corners);
     load_case("directed", 1, directed);
+
+    // Tile ports driven directly, beside the top's traffic
+    fork
+      test_tile();
+    join_none
 
     // Reference write to another user while the job runs
     user = in_store[case_in_base[window]][27:26];
@@ -1164,6 +1623,7 @@ module tfo_tb;
     expect_case(directed, 0);
     send(directed);
     wait_results(40000);
+    wait (tile_done);
   endtask
 
   task automatic test_backpressure();
@@ -1559,6 +2019,22 @@ module tfo_tb;
     last_dropped         = 8'h00;
     end_known            = 0;
     previous_end_ts      = 0;
+    tile_random          = next_random(seed ^ 32'h3C5A_96E1);
+    tile_number          = 3'(tile_draw(8));
+    tile_clock_on        = 0;
+    tile_watch           = 0;
+    tile_done            = 0;
+    tile_clock           = 0;
+    peak_due             = 0;
+    peak_pass            = 0;
+    peak_earliest        = 0;
+    peak_latest          = 0;
+    tile_peaks           = 0;
+    unload_due           = 0;
+    unload_pass          = 0;
+    unload_first         = 0;
+    tile_results         = 0;
+    make_tables();
 
     // Ports
     clk            = 1'b0;
@@ -1573,6 +2049,18 @@ module tfo_tb;
     mbist_en       = 1'b0;
     mbist_start    = 1'b0;
     m_axis_tready  = 1'b1;
+
+    tile_rst_n          = 1'b0;
+    tile_bc_valid       = 1'b0;
+    tile_bc_first       = 1'b0;
+    tile_bc_last        = 1'b0;
+    tile_bc_sample      = 24'h0;
+    tile_bc_chip        = 4'h0;
+    tile_bc_chip_valid  = 1'b0;
+    tile_bc_param_valid = 1'b0;
+    tile_bc_param_sel   = 2'd0;
+    tile_bc_param_data  = 16'h0;
+    tile_bc_unload      = 1'b0;
 
     clocks_on = 1;
 
