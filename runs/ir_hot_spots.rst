@@ -276,3 +276,167 @@ off M5 and M6 in the area and onto M2 to M4.
   setup slack before the ECO. The figures above read back the written
   SPEF, as the routing stage does, and agree with the frozen sign-off
   (+38.1 ps at SS).
+
+8. ECO on the frozen tile
+=========================
+
+The strap ECO was run on the tile frozen in run 11, whose whole sign-off
+run passed. The combined hot spots of this tile need the top's whole
+run, so the places were taken from the tile's own drop in that run
+instead. ``flow/tfo_tile/eco/tile_spots.py`` applies the rule of
+section 1 to the tile alone: every cell at or above 0.8 of its rail's
+worst drop is hot, and hot cells up to 3 um apart form one spot. A
+table of combined hot spots, given as ``ECO_IR_SPOTS``, takes the place
+of this rule. The stage is reproduced by the following commands, none
+of which reads a layout stage's stamp::
+
+    make eco-ir-tile ECO_IR_INPUT=build/tfo_tile/final/tfo_tile.odb ECO_IR_OUTPUT=build/tfo_tile/eco_ir
+    make eco-ir-gds-tile eco-ir-views-tile
+    signoff run signoff/tfo_tile_ir.toml --only frozen,placement,grid,routing,antenna,ir,slack,electrical -j 4
+
+The rule found 11 spots on VDD (115 cells at or above 0.244%) and 4 on
+VSS (60 cells at or above 0.264%). The largest lie at x 20 to 33 um and
+y 19 to 32 um, around the chip delay line's tap registers and their
+repair buffers, with smaller ones at x 46 to 64 um and at the east edge
+(x 111 to 115 um, y 17 to 22 um). They merged into 9 regions.
+
+The tile's last M5 straps stand at x = 109.38 and 109.57 um, 5.1 um
+short of the core's east edge, so the rails beyond them are fed from one
+side only. The second worst spot lay there, and the script placed no
+strap beyond the outermost present one, so that spot received only a
+short M6 strap west of it. The script now places such a strap while it
+lies inside the core. That run added one M5 strap of each net at
+x = 112.08 and 112.27 um and 194 more vias, and stayed free of rule
+violations. The strap area, which the congestion figures cover, is now
+also clipped to the die.
+
+8.1 Straps and routes
+---------------------
+
+The ECO added the shapes in the following table, inside the strap area
+of (17.95, 11.88) to (115.78, 51.03) um, which is 56% of the tile.
+
+======================================  =========
+Shape                                   Count
+======================================  =========
+M5 strap pieces (7 per net)             14
+M6 strap pieces (9 per net)             18
+M5-M6 vias                              144
+M2-M5 via stacks with their M3 fill     434
+======================================  =========
+
+The script routed 368 signal nets again, 22 of them clock nets, and the
+router's rule check over the whole tile found no violation. The sign-off
+frozen check counts 483 nets whose wires differ, because the detailed
+router also moves wires of nets next to those it reroutes. Signal wire
+grew from 118,205 um to 118,276 um and vias from 259,074 to 259,598.
+The shares of the strap area's track length taken by the grid and left
+free, from the routed wires, are given in the following table.
+
+=====  ==========  ==========  ==========  ==========
+Layer  Grid        Grid        Free        Free
+       before      after       before      after
+=====  ==========  ==========  ==========  ==========
+M2     53.6%       53.6%       29.4%       29.1%
+M3     0.9%        1.0%        76.3%       76.0%
+M4     1.2%        1.4%        75.7%       75.4%
+M5     7.6%        9.0%        78.1%       76.8%
+M6     15.7%       18.6%       72.6%       70.2%
+=====  ==========  ==========  ==========  ==========
+
+The global router's figures, with every signal wire stripped and the
+whole tile routed afresh, are given in the following table. Resources
+are those of the whole tile, and guide length is summed over the strap
+area.
+
+=====  ==================  ==================  ===============  ===============
+Layer  Resources without   Resources with      Guides in area   Guides in area
+       straps              straps              without (um)     with (um)
+=====  ==================  ==================  ===============  ===============
+M2     211,525             211,525             54,844           55,216
+M3     319,223             318,123             77,076           77,370
+M4     241,472             240,561             44,454           44,687
+M5     228,236             226,124             18,290           17,919
+M6     158,256             154,989             12,584           11,873
+=====  ==================  ==================  ===============  ===============
+
+Neither route overflowed, and usage over the whole tile rose from 17.75%
+to 17.87%. As on the earlier tile, routes moved off M5 and M6 in the
+area and onto M2 to M4.
+
+8.2 Sign-off of the strapped tile
+---------------------------------
+
+``signoff/tfo_tile_ir.toml`` carries the frozen tile's settings with the
+ECO's DEF and GDS, and a ``[frozen]`` table against the frozen tile's
+DEF. The run passed every check that it was given, as follows::
+
+    PASS  placement    4 of 4 items passed, 24 s
+    PASS  frozen       6 of 6 items passed, 132 s
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  electrical   13 of 13 items passed, 359 s
+    PASS  slack        30 of 30 items passed, 360 s
+    PASS  routing      6 of 6 items passed, 416 s
+    PASS  ir           2 of 2 items passed, 1117 s
+
+The frozen check found no change in logic, pins, pin order, outline,
+placement or base layers, and no cell added, removed, resized or moved.
+The tile's own drop, from its M6 pins, is given in the following table
+for the frozen tile's whole run and for the run above.
+
+====  ===================================  ===================================  ======
+Rail  Frozen tile                          With the straps                      Limit
+====  ===================================  ===================================  ======
+VDD   0.305% at ``_27163_`` (113.9, 22.4)  0.241% at ``clkbuf_0__03627_``       0.6%
+                                           (63.4, 44.0)
+VSS   0.330% at a chip delay tap           0.261% at ``_27218_`` (113.9, 11.3)  0.6%
+      register (30.3, 29.2)
+====  ===================================  ===================================  ======
+
+Both rails fell by 21%. The worst VSS cell is now at the east edge,
+0.9 um south of where the new VSS strap ends. Its place read 0.262%
+before the ECO, just under the threshold of 0.264%.
+
+The configuration's goal holds ``ir_drop_pct`` to at most 0.28%. That
+is about 7% above the drop reached, which leaves room for the change in
+cell power that the rerouted nets bring, and below the frozen tile's
+0.330%, so the goal fails when the straps are missing.
+A run of ``placement,ir,goals`` read the same drop and passed the goal,
+and the same run with the frozen tile's DEF and GDS in place of the
+ECO's failed it::
+
+    fail ir_drop_pct: 0.32971 (at most 0.28)
+
+The worst slack of each mode at the slow and fast corners is given in
+the following table, from the frozen tile's whole run and from the run
+above.
+
+=====  ======  =============  =============  ============  ============
+Mode   Corner  Setup before   Setup after    Hold before   Hold after
+=====  ======  =============  =============  ============  ============
+func   SS      +59.2 ps       +58.7 ps       +14.7 ps      +15.1 ps
+func   FF      +263.7 ps      +263.6 ps      +9.8 ps       +9.8 ps
+shift  SS      +1787.2 ps     +1787.0 ps     +14.7 ps      +15.1 ps
+shift  FF      +1886.4 ps     +1886.3 ps     +9.8 ps       +9.8 ps
+=====  ======  =============  =============  ============  ============
+
+The flow's own extraction read the worst setup skew as 184.66 ps before
+and 185.07 ps after. The abstract of the strapped tile equals the frozen
+one. Its timing views differ at the ports whose nets were rerouted, by
+at most 0.35 fF of pin capacitance (``bc_sample[22]``, 5.84 to 6.19 fF
+at SS), so the top must be timed again with them.
+
+8.3 Not run or not checked
+--------------------------
+
+* No whole sign-off run of ``tfo_tile_ir`` was made. DRC, LVS, the
+  function checks, equivalence, clocks and the record were not run on
+  the strapped tile.
+* The combined analysis over both levels was not run with the strapped
+  tile, because the top's whole run for this tile is not finished. The
+  combined hot spots may lie elsewhere than the tile's own, as in
+  section 2, and the ECO should then be run again with their table.
+* The new M6 straps are still not pins of the tile, and the top's views
+  are not rebuilt from the strapped tile.
+* The clock-slew script and flat timing were not run on the strapped
+  tile.

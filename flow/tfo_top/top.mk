@@ -187,15 +187,63 @@ top-ir-levels:
 	$(PYTHON) flow/lib/ir_report.py levels --dir $(IR_OUT) --block-ir $(SIGNOFF_OUT)/tfo_tile/ir \
 	  --block-def $(IR_BLOCK_DEF) --volts $(IR_VOLTS) --out $(IR_LEVELS_OUT)
 
-# The routed tile is read from final/ and never written there
+# The routed tile is read from final/ and never written there. Without
+# a hot-spot table (ECO_IR_SPOTS empty), the places come from the
+# tile's own drop in its last whole sign-off run: cells at or above
+# ECO_IR_SPOT_FRACTION of each rail's worst, grouped within 3 um.
 ECO_IR_INPUT  ?= $(FINAL).odb
-ECO_IR_OUTPUT ?= $(BLOCK_DIR)/eco_ir
-ECO_IR_SPOTS  ?= build/tfo_top/combined_ir/hot_spots/hot_spots.tsv
+ECO_IR_OUTPUT ?= build/tfo_tile/eco_ir
+ECO_IR_SPOTS  ?=
+ECO_IR_TILE_IR ?= $(SIGNOFF_OUT)/tfo_tile/ir
+ECO_IR_SPOT_FRACTION ?= 0.8
 ECO_IR_KEEP_CLOCKS ?= 0
+ECO_IR_TABLE   = $(or $(ECO_IR_SPOTS),$(ECO_IR_OUTPUT)/tile_spots.tsv)
 
+# Reports go to the ECO's own folder, so RESULTS_DIR is moved there
 tile-eco-ir:
 	@mkdir -p $(ECO_IR_OUTPUT)
-	ECO_IR_INPUT=$(ECO_IR_INPUT) ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) ECO_IR_SPOTS=$(ECO_IR_SPOTS) \
-	ECO_IR_KEEP_CLOCKS=$(ECO_IR_KEEP_CLOCKS) \
+	$(if $(ECO_IR_SPOTS),,$(PYTHON) flow/tfo_tile/eco/tile_spots.py --ir $(ECO_IR_TILE_IR) --volts $(IR_VOLTS) \
+	  --fraction $(ECO_IR_SPOT_FRACTION) --out $(ECO_IR_TABLE))
+	ECO_IR_INPUT=$(ECO_IR_INPUT) ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) ECO_IR_SPOTS=$(ECO_IR_TABLE) \
+	ECO_IR_KEEP_CLOCKS=$(ECO_IR_KEEP_CLOCKS) RESULTS_DIR=$(abspath $(ECO_IR_OUTPUT)) \
 	  $(PNR_RUN) flow/tfo_tile/eco/eco_ir.tcl > $(ECO_IR_OUTPUT)/eco_ir.log 2>&1 || { tail -n 20 $(ECO_IR_OUTPUT)/eco_ir.log; exit 1; }
 	@grep -E '^(FAIL|eco ir):' $(ECO_IR_OUTPUT)/eco_ir.log
+
+# ---------------------------------------------------------------------
+# GDS and views of the strapped tile
+# ---------------------------------------------------------------------
+# Built from the ECO's own results alone, never from a layout stage, so
+# that the tile under sign-off is not routed again.
+.PHONY: eco-ir-gds-tile eco-ir-views-tile tile-eco-ir-gds tile-eco-ir-views
+eco-ir-gds-tile eco-ir-views-tile:
+	@$(MAKE) --no-print-directory BLOCK=tfo_tile tile-$(@:-tile=)
+
+ifeq ($(BLOCK),tfo_tile)
+
+ECO_IR_DESIGN := $(ECO_IR_OUTPUT)/tfo_tile
+ECO_IR_VIEWS  := $(ECO_IR_OUTPUT)/views/tfo_tile
+
+tile-eco-ir-gds: $(ECO_IR_DESIGN).gds
+# The corners are set by config.mk, which is read after this file
+tile-eco-ir-views:
+	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(ECO_IR_VIEWS).lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(ECO_IR_VIEWS)_$(corner).lib)
+
+$(ECO_IR_DESIGN).gds: $(ECO_IR_DESIGN).def
+	$(KLAYOUT_PYTHON) flow/lib/gds.py --def $< --lef $(TECH_LEF) $(SC_LEF) --cells $(CELL_GDS) --out $@ \
+	  > $(ECO_IR_OUTPUT)/gds.log 2>&1 || { tail -n 20 $(ECO_IR_OUTPUT)/gds.log; exit 1; }
+	@tail -n 1 $(ECO_IR_OUTPUT)/gds.log
+
+$(ECO_IR_VIEWS).lef: $(ECO_IR_DESIGN).odb
+	@mkdir -p $(@D)
+	env VIEW=lef ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) RESULTS_DIR=$(abspath $(ECO_IR_OUTPUT)) \
+	  $(PNR_RUN) flow/tfo_tile/eco/views_eco.tcl > $(ECO_IR_OUTPUT)/views_lef.log 2>&1 \
+	  || { tail -n 20 $(ECO_IR_OUTPUT)/views_lef.log; exit 1; }
+
+$(ECO_IR_VIEWS)_%.lib: $(ECO_IR_DESIGN).odb $(ECO_IR_DESIGN).spef
+	@mkdir -p $(@D)
+	env VIEW=$* ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) RESULTS_DIR=$(abspath $(ECO_IR_OUTPUT)) \
+	  $(PNR_RUN) flow/tfo_tile/eco/views_eco.tcl > $(ECO_IR_OUTPUT)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(ECO_IR_OUTPUT)/views_$*.log; exit 1; }
+
+endif

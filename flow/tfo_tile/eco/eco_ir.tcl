@@ -117,6 +117,10 @@ foreach region $regions {
   set area [list [expr {min([lindex $area 0], [lindex $region 0])}] [expr {min([lindex $area 1], [lindex $region 1])}] \
                  [expr {max([lindex $area 2], [lindex $region 2])}] [expr {max([lindex $area 3], [lindex $region 3])}]]
 }
+# A region widened past the die edge would count tracks outside the tile
+set die [$block getDieArea]
+set area [list [expr {max([lindex $area 0], [$die xMin])}] [expr {max([lindex $area 1], [$die yMin])}] \
+               [expr {min([lindex $area 2], [$die xMax])}] [expr {min([lindex $area 3], [$die yMax])}]]
 puts [format "eco ir: %d hot-spot regions, strap area (%.2f %.2f) (%.2f %.2f) um" [llength $regions] \
         {*}[lmap value $area {expr {double($value) / $dbu}}]]
 
@@ -259,7 +263,12 @@ proc merge_intervals {intervals} {
   return $result
 }
 
+# A strap beyond the outermost present one is kept while it lies inside
+# the core, because the rails past that strap are fed from one side only
+# and the east edge of the tile has 5 um of them.
 set cross {M5 M6 M6 M5}
+set core [$block getCoreArea]
+set bounds [dict create M5 [list [$core xMin] [$core xMax]] M6 [list [$core yMin] [$core yMax]]]
 set pitches [dict create]
 set segments [dict create]
 foreach layer {M5 M6} {
@@ -276,6 +285,8 @@ foreach layer {M5 M6} {
       lindex $strap 1
     }]]
     set half [expr {[lindex [dict get $straps [dict get $cross $layer]] 0 4] / 2}]
+    set clear [expr {$width / 2 + [spacing_of $layer]}]
+    lassign [dict get $bounds $layer] core_low core_high
     foreach region $regions {
       lassign $region x0 y0 x1 y1
       if {$layer eq "M5"} {
@@ -296,7 +307,7 @@ foreach layer {M5 M6} {
       foreach line $lines {
         set centre [expr {$line + $pitch / 2}]
         if {$centre < [lindex $across 0] || $centre > [lindex $across 1]} continue
-        if {$centre >= [lindex $lines end]} continue
+        if {$centre - $clear < $core_low || $centre + $clear > $core_high} continue
         dict lappend segments "$layer $net_name $centre $width" [list [expr {$low - $half}] [expr {$high + $half}]]
       }
     }
