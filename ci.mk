@@ -63,11 +63,12 @@ ci-early-top: ci-flow-tile
 # scripts follow on the routed netlists.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory route-tile gds-tile views-tile clock-slew-tile eco-tile
+	$(MAKE) --no-print-directory route-tile gds-tile views-tile clock-slew-tile eco-tile final-picture-tile
 	$(MAKE) --no-print-directory bumps-top route-top gds-top clock-slew-top final-picture-top
 	$(SIGNOFF) run signoff/tfo_tile.toml -j 4 --out build/signoff/tfo_tile
 	$(SIGNOFF) run signoff/tfo_top.toml -j 4 --out build/signoff/tfo_top
 	$(MAKE) --no-print-directory scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top
 	$(MAKE) --no-print-directory flat-timing-top combined-ir-top
+	$(MAKE) --no-print-directory hot-spots-top combined-ir-scaled-top ir-levels-top
 
 endif

@@ -547,6 +547,13 @@ the rails swapped. ECOs on the routed databases clear them with added
 straps and vias and by spreading clock buffers. IR maps are kept before
 and after each ECO.
 
+A hot spot is a group of cells whose combined drop, at the power of
+the virus window, is at or above a fixed threshold on its rail: 80% of
+the worst combined drop of that rail in the design frozen after
+closure (runs 11 and 12). The threshold is set once, written with the
+analysis, and applied unchanged after every ECO, so an ECO clears a
+hot spot only by lowering the drop of its cells below it.
+
 11. Verification and sign-off
 =============================
 
