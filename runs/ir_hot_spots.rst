@@ -429,14 +429,94 @@ at SS), so the top must be timed again with them.
 8.3 Not run or not checked
 --------------------------
 
-* No whole sign-off run of ``tfo_tile_ir`` was made. DRC, LVS, the
-  function checks, equivalence, clocks and the record were not run on
-  the strapped tile.
-* The combined analysis over both levels was not run with the strapped
-  tile, because the top's whole run for this tile is not finished. The
-  combined hot spots may lie elsewhere than the tile's own, as in
-  section 2, and the ECO should then be run again with their table.
+* When this section was written, no whole run of ``tfo_tile_ir`` had
+  been made and the combined analysis had not been run with the
+  strapped tile. Both are now done (section 9).
 * The new M6 straps are still not pins of the tile, and the top's views
   are not rebuilt from the strapped tile.
 * The clock-slew script and flat timing were not run on the strapped
   tile.
+
+9. Hot spots of the frozen design
+=================================
+
+The design frozen after closure is runs 11 and 12 (``runs/closure.rst``),
+and every figure of this section comes from their whole sign-off runs'
+exports. The combined drop is 0.718% on VDD and 0.757% on VSS
+(``make combined-ir-top``), which sets the hot-spot thresholds at
+0.574% and 0.605% (``build/tfo_top/combined_ir/hot_spots/threshold.txt``,
+``make hot-spots-top``).
+
+======  =========  ==========  ==========  ===========
+Rail    Worst      Threshold   Hot cells   Hot spots
+======  =========  ==========  ==========  ===========
+VDD     0.718%     0.574%      1,285       64
+VSS     0.757%     0.605%      681         44
+======  =========  ==========  ==========  ===========
+
+The worst hot spots lie in every instance at the same places of the
+tile: around x 20 to 35 um and y 20 to 34 um in the tile's own
+coordinates, over the chip delay line's last tap register
+(``u_chip_delay.tap_level[27]``), the repair buffers that carry its taps
+to the lanes (``rebuffer491``, ``rebuffer3075``) and the tile's clock
+buffers. The worst of them sit 3 to 11 um from a bump of the other
+rail and 40 to 50 um from the nearest bump of their own, so in the
+checkerboard each rail's drop peaks under the other rail's bumps, and
+the instance that ranks worst changes with the bumps' offset. At 1.25 times
+the virus power the combined drop is 0.898% on VDD and 0.946% on VSS
+against 3% (``make combined-ir-scaled-top``). Split by level
+(``make ir-levels-top``), the tile's own share is 0.305% and 0.330%,
+and the share above it at most 0.448% and 0.440%.
+
+9.1 Two strap placements
+------------------------
+
+The strap ECO was run on the frozen tile twice, with the straps placed
+by two rules, and each result was solved over both levels with the
+frozen thresholds (``make combined-ir-eco-top``). The following table
+gives the worst combined drop.
+
+===========================================  ==========  ==========  ===========
+Strap placement                              VDD         VSS         Hot spots
+===========================================  ==========  ==========  ===========
+none (frozen)                                0.718%      0.757%      64 and 44
+tile's own drop (``tfo_tile_ir``, sec. 8)    0.618%      0.645%      left on both
+combined hot spots (``ECO_IR_SPOTS``)        0.557%      0.565%      none
+===========================================  ==========  ==========  ===========
+
+Straps placed from the tile's own drop cover the east half of the tile,
+where its own worst cells lie, and miss much of the combined hot spots
+in the west half, so hot cells remain on both rails. Straps placed from
+the combined hot-spot table (``make eco-ir-tile
+ECO_IR_SPOTS=build/tfo_top/combined_ir/hot_spots/hot_spots.tsv``; 18 M5
+and 10 M6 pieces, 2,903 vias, 676 nets routed again, 44 of them clocks,
+0 rule violations) bring every cell of every instance below the frozen
+thresholds. In the strap area, free M6 track fell from 69.7% to 58.5%
+and free M5 from 72.0% to 65.9%. The maps before and after, drawn to
+the same scale (red at 0.757%), are ``doc/pictures/combined_ir_*.png``
+and ``combined_ir_eco_*.png``; the split by level is in
+``tile_ir_*.png`` and ``above_tile_ir_*.png``.
+
+9.2 Sign-off of the first placement
+-----------------------------------
+
+The whole run of ``tfo_tile_ir`` (straps from the tile's own drop) ended
+``SIGNOFF PASS`` with 28 checks, in 62 min at commit ``b3a469f``
+(``runs/excerpts/tile_ir_signoff.txt``): the frozen check found no
+change of logic, pins, pin order, outline, placement or base layers,
+the goal of 0.28% on the tile's own drop passed at 0.261%, setup read
++58.7 ps at SS and hold +9.8 ps at FF, and DRC and LVS were clean.
+
+9.3 Not run or open
+-------------------
+
+* The placement that clears the hot spots (combined table) has not been
+  signed off: its own configuration, a whole run, the top on its views
+  and flat timing on it are still to be run. The straps of the two
+  placements can be joined, so that the tile's own drop falls as well.
+* Neither the clock-buffer spreading of the tile nor the top's straps
+  and vias has been written; the second placement above shows that the
+  tile's straps alone bring every cell below the frozen thresholds.
+* The top has not been timed or checked with any strapped tile, and no
+  IR figure of this section is signed off at the top.
+

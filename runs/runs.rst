@@ -26,9 +26,15 @@ Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cell
 8     top       routing          +56.8    0        +10.2   0         0      24,566    top_first_route
 9     tile      routing          +34.0    0        +9.3    0         0      25,574    second_pass
 10    top       routing          +43.8    0        +9.7    0         0      25,955    second_pass
+11    tile      routing          +46.5    0        +9.9    0         0      25,743    closure
+12    top       routing          +41.5    0        +8.5    0         0      25,438    closure
 ====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Run 9 is the tile with
+Cell counts of the top leave out the eight tiles. Run 11 is the tile
+without ``test_mode`` and timed under the top's pin constants, whose
+worst set read +16.5 ps; run 12 is the top on run 11's views. Both are
+the design frozen after closure and checked by whole sign-off runs
+(``closure``). Run 9 is the tile with
 the corrected outline, and its whole sign-off run passed (setup
 +38.1 ps, hold +9.6 ps); run 10 is the top on run 9's views, checked by
 the top's whole sign-off run and the flat timing and combined IR
