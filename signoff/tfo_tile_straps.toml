@@ -1,0 +1,88 @@
+# =====================================================================
+# tfo_tile_straps.toml
+# Sign-off of the tile with straps over combined hot spots
+# =====================================================================
+
+include = "signoff/tfo_tile.limits.toml"
+design  = "designs/tfo_tile.json"
+
+# ---------------------------------------------------------------------
+# Built views
+# ---------------------------------------------------------------------
+# The strap ECO changes only supply metal and the routes of the signal
+# nets in its way, so synthesis is the frozen tile's.
+[files]
+synth = "build/tfo_tile/synth.v"
+def   = "build/tfo_tile/eco_straps/tfo_tile.def"
+gds   = "build/tfo_tile/eco_straps/tfo_tile.gds"
+
+# ---------------------------------------------------------------------
+# Frozen tile
+# ---------------------------------------------------------------------
+[frozen]
+start  = "build/tfo_tile/final/tfo_tile.def"
+keep   = ["logic", "pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "the IR ECO adds M5 and M6 straps with their vias over the combined hot spots of the tile and reroutes the signal nets in their way, and moves, resizes, adds or removes no cell"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tfo_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tfo_tile.shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rt_peak_hyp[3]", "rt_res_hyp[3]"]
+reason = "bit 3 of a hypothesis holds the top bit of the delay index d, which is 0 while LANES is 8 or less (TFO Estimator Interface Specification, section 5)"
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+# The same budgets as the frozen tile, since the top is built against
+# its views (TFO Estimator Specification, section 5.3).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+against   = "mean"
+
+# ---------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------
+# These straps go over the hot spots of the drop over both levels, which
+# sign-off does not solve (make combined-ir-eco-top reads 0.557% VDD and
+# 0.565% VSS against thresholds of 0.574% and 0.605%). The tile's own
+# worst cell on VDD lies outside them, so the goal only holds the tile's
+# own drop at or below the frozen tile's 0.330%.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.33
