@@ -10,7 +10,8 @@ Design Review
 The following table lists every fault found in the plan, with its
 failing case, severity, fix and the run or script that covers it. Rows
 R1 to R12 come from the review of the first plan, rows S1 to S5 from
-the review of the revised plan, and row S6 from the design as built.
+the review of the revised plan, and rows S6 and S7 from the design as
+built.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,8 @@ the review of the revised plan, and row S6 from the design as built.
        built to meet it at the slow corner.
      - 60 ps at every corner and mode, with the tree built for SS. The
        slew script fails on any pin above the limit.
-     - Clock-slew script (``flow/lib/clock_slew.tcl``; 53.8 ps worst
-       at the top, 37.9 ps in the tile)
+     - Clock-slew script (``flow/lib/clock_slew.tcl``; 47.2 ps worst
+       at the top, 39.1 ps in the tile)
    * - S6
      - low
      - ``test_mode`` entered the top, ran through every spine stage into
@@ -199,3 +200,17 @@ the review of the revised plan, and row S6 from the design as built.
        analysis.
      - The testbench's runs, the scan shift simulation and the
        four-state reset simulation, at both levels
+   * - S7
+     - high
+     - Flat timing missed by 9.5 ps in ``mbist`` at SS inside every
+       tile, where the tile's own run read +38.1 ps. The router's timer
+       slows gates whose inputs carry one signal, and the top's strapped
+       tile ids and held reset leave such gates in each tile, which the
+       tile's run with free pins never sees. The sign-off timer has no
+       such model at either level.
+     - The tile flow times and repairs the tile under each of the top's
+       sixteen pin-constant sets (``tile_id`` 0 to 7 in ``func`` and in
+       ``mbist``) and reports each set after routing.
+     - Flat timing script in every mode and corner (+23.5 ps worst
+       setup, runs 11 and 12); pin-constant report of the tile's route
+       stage (+16.5 ps worst set)
