@@ -80,9 +80,9 @@ low, and the valids known
 ``bc_first``, within 16 cycles of ``bc_last`` leaving the
 input register, and never otherwise
 Peak magnitude and ``h``, the first of equal magnitudes       3.2, 5
-Result ``i`` exactly in cycle ``U + 2 x LANES x tile_id +     5.1
-i + 2``, with its ``h`` and magnitude, and no result word
-outside its turn
+Result ``i`` exactly in its cycle of the interface            5.1
+specification, with its ``h`` and magnitude, and no result
+word outside its turn
 3 peaks and 42 results seen by the end                        --
 ============================================================  =========
 

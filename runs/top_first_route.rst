@@ -3,9 +3,9 @@
 .. Record of the top's first routed layout
 .. =====================================================================
 
-=============================
+==============================
 Top level, first routed layout
-=============================
+==============================
 
 The top was taken from placement through its clock trunk and tree,
 repair at SS and FF, and routing on M2 to M7 with the tile's routed
