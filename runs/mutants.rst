@@ -101,17 +101,17 @@ the others show the remaining checks failing.
 =================================================  ===========  ================================================
 Mutant                                             Runs failed  First failing line
 =================================================  ===========  ================================================
-tile 14, lane ``k`` 1, ``d`` 6 term bit 1 at 1     corners      ``tile result 13 of pass 1: expected hyp 76 mag
-                                                                2, seen valid 1 hyp 76 mag 1``
-tile 91, ``sample_valid`` ignores pass framing     corners      ``tile rt_peak_valid with no pass ended``
-tile 93, lane ``k`` 1, ``d`` 6 loads without       corners      ``tile result 13 of pass 0: expected hyp 76 mag
-``stage_valid[5]``                                              1444, seen valid 1 hyp 76 mag 1453``
-``rt_res_mag`` not cleared while not valid         corners      ``tile rt_res_hyp 00 rt_res_mag 00000a12 while
-                                                                rt_res_valid is low``
-unload turn one cycle late                         corners      ``tile result 0 of pass 0: expected hyp 60 mag
-                                                                2578, seen valid 0 hyp 00 mag 0``
-``rt_peak_valid`` never raised                     corners      ``tile peak of pass 0 not out 16 cycles after
-                                                                bc_last``
+tile 14, lane ``k`` 1, ``d`` 6 term bit 1 at 1     corners      "tile result 13 of pass 1: expected hyp 76 mag
+                                                                2, seen valid 1 hyp 76 mag 1"
+tile 91, ``sample_valid`` ignores pass framing     corners      "tile rt_peak_valid with no pass ended"
+tile 93, lane ``k`` 1, ``d`` 6 loads without       corners      "tile result 13 of pass 0: expected hyp 76 mag
+``stage_valid[5]``                                              1444, seen valid 1 hyp 76 mag 1453"
+``rt_res_mag`` not cleared while not valid         corners      "tile rt_res_hyp 00 rt_res_mag 00000a12 while
+                                                                rt_res_valid is low"
+unload turn one cycle late                         corners      "tile result 0 of pass 0: expected hyp 60 mag
+                                                                2578, seen valid 0 hyp 00 mag 0"
+``rt_peak_valid`` never raised                     corners      "tile peak of pass 0 not out 16 cycles after
+                                                                bc_last"
 =================================================  ===========  ================================================
 
 For the last three only ``corners`` was run. The mutant that never
