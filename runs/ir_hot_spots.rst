@@ -507,13 +507,24 @@ change of logic, pins, pin order, outline, placement or base layers,
 the goal of 0.28% on the tile's own drop passed at 0.261%, setup read
 +58.7 ps at SS and hold +9.8 ps at FF, and DRC and LVS were clean.
 
+The placement that clears the hot spots (combined table, written to
+``build/tfo_tile/eco_straps/``) has its own configuration,
+``tfo_tile_straps``, whose goal holds the tile's own drop at or below
+the frozen tile's. Its whole run ended ``SIGNOFF PASS`` with 28 checks,
+in 50 min at commit ``3a2d5fe`` (``runs/excerpts/tile_straps_signoff.txt``):
+no change of logic, pins, pin order, outline, placement or base layers,
+the tile's own drop 0.279% VDD and 0.236% VSS (goal 0.33%), setup
++58.8 ps at SS, hold +9.8 ps at FF, DRC and LVS clean. Its tile's own
+worst cell on VDD lies on the east edge, outside these straps.
+
 9.3 Not run or open
 -------------------
 
-* The placement that clears the hot spots (combined table) has not been
-  signed off: its own configuration, a whole run, the top on its views
-  and flat timing on it are still to be run. The straps of the two
-  placements can be joined, so that the tile's own drop falls as well.
+* The top has not been run on the views of either strapped tile, so the
+  combined figures of 9.1 are not yet signed off at the top, and flat
+  timing and the clock-slew script have not been run on them. The
+  straps of the two placements can be joined, so that the tile's own
+  drop falls as well.
 * Neither the clock-buffer spreading of the tile nor the top's straps
   and vias has been written; the second placement above shows that the
   tile's straps alone bring every cell below the frozen thresholds.
