@@ -157,11 +157,19 @@ $(VIEWS)_%.lib: $(FINAL).odb flow/$(BLOCK)/views.tcl $(SDC_FILE)
 
 # Slew at every pin of the clock tree, each mode at every corner
 clock-slew: $(FINAL).odb
+	@$(MAKE) --no-print-directory clock-slew-check
+
+# The check alone, with CHECK_DB naming an ECO's database and
+# SLEW_LOG_DIR its own log folder if needed
+SLEW_LOG_DIR ?= $(LOG_DIR)
+.PHONY: clock-slew-check
+clock-slew-check:
+	@mkdir -p $(SLEW_LOG_DIR)
 	@status=0; \
 	for sdc in $(SDC_FILE) $(SHIFT_SDC_FILE) $(MBIST_SDC_FILE); do \
 	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
 	  for corner in $(VIEW_CORNERS); do \
-	    log=$(LOG_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    log=$(SLEW_LOG_DIR)/clock_slew_$${mode}_$$corner.log; \
 	    CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	      $(PNR_RUN) flow/lib/clock_slew.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(FAIL|clock slew):' $$log || { echo "clock slew: no verdict in $$log"; status=1; }; \

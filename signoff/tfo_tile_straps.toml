@@ -1,6 +1,6 @@
 # =====================================================================
 # tfo_tile_straps.toml
-# Sign-off of the tile with straps over combined hot spots
+# Sign-off of the tile with its IR straps
 # =====================================================================
 
 include = "signoff/tfo_tile.limits.toml"
@@ -13,8 +13,8 @@ design  = "designs/tfo_tile.json"
 # nets in its way, so synthesis is the frozen tile's.
 [files]
 synth = "build/tfo_tile/synth.v"
-def   = "build/tfo_tile/eco_straps/tfo_tile.def"
-gds   = "build/tfo_tile/eco_straps/tfo_tile.gds"
+def   = "build/tfo_tile/straps/tfo_tile.def"
+gds   = "build/tfo_tile/straps/tfo_tile.gds"
 
 # ---------------------------------------------------------------------
 # Frozen tile
@@ -22,7 +22,7 @@ gds   = "build/tfo_tile/eco_straps/tfo_tile.gds"
 [frozen]
 start  = "build/tfo_tile/final/tfo_tile.def"
 keep   = ["logic", "pins", "pin_order", "outline", "placement", "base_layers"]
-reason = "the IR ECO adds M5 and M6 straps with their vias over the combined hot spots of the tile and reroutes the signal nets in their way, and moves, resizes, adds or removes no cell"
+reason = "the IR ECO adds M5 and M6 straps with their vias over the hot spots of the tile, both its own and those over both levels, makes the new M6 straps supply pins, and reroutes the signal nets in their way; it moves, resizes, adds or removes no cell"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -78,11 +78,12 @@ against   = "mean"
 # ---------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------
-# These straps go over the hot spots of the drop over both levels, which
-# sign-off does not solve (make combined-ir-eco-top reads 0.557% VDD and
-# 0.565% VSS against thresholds of 0.574% and 0.605%). The tile's own
-# worst cell on VDD lies outside them, so the goal only holds the tile's
-# own drop at or below the frozen tile's 0.330%.
+# The straps join two placements: over the hot spots of the drop over
+# both levels, which sign-off does not solve, and over the tile's own
+# worst cells. Over both levels they read 0.556% VDD and 0.564% VSS
+# against the frozen thresholds of 0.574% and 0.605% (make
+# combined-ir-eco-top), and the tile's own drop read 0.239% in a trial
+# run, so the goal fails on the frozen tile's 0.330%.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.33
+max    = 0.25

@@ -10,7 +10,12 @@ set corner $::env(CHECK_CORNER)
 set limit  $::env(CLOCK_SLEW_LIMIT)
 
 read_libraries [list $corner]
-read_db [file join $::env(RESULTS_DIR) final $::env(DESIGN_NAME).odb]
+# CHECK_DB points the check at an ECO's database instead of final/
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  read_db $::env(CHECK_DB)
+} else {
+  read_db [file join $::env(RESULTS_DIR) final $::env(DESIGN_NAME).odb]
+}
 
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(CHECK_SDC)

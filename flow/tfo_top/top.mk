@@ -204,7 +204,7 @@ tile-eco-ir:
 	@mkdir -p $(ECO_IR_OUTPUT)
 	$(if $(ECO_IR_SPOTS),,$(PYTHON) flow/tfo_tile/eco/tile_spots.py --ir $(ECO_IR_TILE_IR) --volts $(IR_VOLTS) \
 	  --fraction $(ECO_IR_SPOT_FRACTION) --out $(ECO_IR_TABLE))
-	ECO_IR_INPUT=$(ECO_IR_INPUT) ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) ECO_IR_SPOTS=$(ECO_IR_TABLE) \
+	ECO_IR_INPUT=$(ECO_IR_INPUT) ECO_IR_OUTPUT=$(ECO_IR_OUTPUT) ECO_IR_SPOTS="$(ECO_IR_TABLE)" \
 	ECO_IR_KEEP_CLOCKS=$(ECO_IR_KEEP_CLOCKS) RESULTS_DIR=$(abspath $(ECO_IR_OUTPUT)) \
 	  $(PNR_RUN) flow/tfo_tile/eco/eco_ir.tcl > $(ECO_IR_OUTPUT)/eco_ir.log 2>&1 || { tail -n 20 $(ECO_IR_OUTPUT)/eco_ir.log; exit 1; }
 	@grep -E '^(FAIL|eco ir):' $(ECO_IR_OUTPUT)/eco_ir.log

@@ -20,8 +20,12 @@ proc setting {name default} {
 
 set input  [setting ECO_IR_INPUT [file join $::env(RESULTS_DIR) final $::env(DESIGN_NAME).odb]]
 set output [setting ECO_IR_OUTPUT [file join $::env(RESULTS_DIR) eco_ir]]
-set spots  [setting ECO_IR_SPOTS ""]
-foreach path [list $input $spots] {
+# One or more hot-spot tables, whose spots are joined
+set spot_files [setting ECO_IR_SPOTS ""]
+if {[llength $spot_files] == 0} {
+  fail "no hot-spot table is given"
+}
+foreach path [concat [list $input] $spot_files] {
   if {$path eq "" || ![file readable $path]} {
     fail "input '$path' cannot be read"
   }
@@ -56,35 +60,48 @@ report_clock_skew > [report_file eco_ir_start_skew.txt]
 # ---------------------------------------------------------------------
 # Every instance contributes its spots, since one set of straps serves
 # all eight. Spots closer than the merge distance become one region.
-set file [open $spots]
-set header [split [gets $file] "\t"]
-set columns {}
-foreach name {local_x0_um local_y0_um local_x1_um local_y1_um} {
-  set index [lsearch -exact $header $name]
-  if {$index < 0} {
-    fail "$spots has no column $name"
-  }
-  lappend columns $index
-}
+# Lines starting with '#' are comments.
 set boxes {}
-while {[gets $file line] >= 0} {
-  set fields [split $line "\t"]
-  set box {}
-  foreach index $columns {
-    set value [lindex $fields $index]
-    if {$value eq ""} break
-    if {![string is double -strict $value]} {
-      fail "$spots: '$value' is not a number"
+foreach spots $spot_files {
+  set file [open $spots]
+  set header {}
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] ne "#"} {
+      set header [split $line "\t"]
+      break
     }
-    lappend box [expr {round($value * $dbu)}]
   }
-  if {[llength $box] == 4} {
-    lappend boxes $box
+  set columns {}
+  foreach name {local_x0_um local_y0_um local_x1_um local_y1_um} {
+    set index [lsearch -exact $header $name]
+    if {$index < 0} {
+      fail "$spots has no column $name"
+    }
+    lappend columns $index
   }
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+    set fields [split $line "\t"]
+    set box {}
+    foreach index $columns {
+      set value [lindex $fields $index]
+      if {$value eq ""} break
+      if {![string is double -strict $value]} {
+        fail "$spots: '$value' is not a number"
+      }
+      lappend box [expr {round($value * $dbu)}]
+    }
+    if {[llength $box] == 4} {
+      lappend boxes $box
+      incr count
+    }
+  }
+  close $file
+  puts "eco ir: $count hot spots inside the tile from $spots"
 }
-close $file
 if {[llength $boxes] == 0} {
-  fail "$spots lists no hot spot inside the tile"
+  fail "the hot-spot tables list no spot inside the tile"
 }
 
 set merge  [expr {round([setting ECO_IR_MERGE 2.7] * $dbu)}]
@@ -612,6 +629,33 @@ foreach via $new_vias {
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
   lappend added [odb::dbSBox_create $swire $via_object $x $y STRIPE]
 }
+
+# The new M6 straps are supply pins too, on the pin of their net that
+# holds the grid's M6 straps, so that the abstract carries them and the
+# top can drop its vias onto them.
+set pin_boxes 0
+foreach rect $new_rects {
+  lassign $rect net_name layer x0 y0 x1 y1 shape
+  if {$layer ne "M6" || $shape ne "STRIPE"} continue
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    fail "the tile has no supply pin $net_name"
+  }
+  set pin ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        set pin $bpin
+      }
+    }
+  }
+  if {$pin eq ""} {
+    fail "the supply pin $net_name has no M6 shape"
+  }
+  odb::dbBox_create $pin [$tech findLayer M6] $x0 $y0 $x1 $y1
+  incr pin_boxes
+}
+puts "eco ir: $pin_boxes new M6 straps added to the supply pins"
 
 # ---------------------------------------------------------------------
 # Signal wires in the way
