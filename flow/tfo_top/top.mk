@@ -247,3 +247,8 @@ $(ECO_IR_VIEWS)_%.lib: $(ECO_IR_DESIGN).odb $(ECO_IR_DESIGN).spef
 	  || { tail -n 20 $(ECO_IR_OUTPUT)/views_$*.log; exit 1; }
 
 endif
+
+# ---------------------------------------------------------------------
+# Clock-cell spreading of the strapped tile
+# ---------------------------------------------------------------------
+include flow/tfo_tile/eco/spread.mk
