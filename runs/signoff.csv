@@ -48,11 +48,11 @@ tfo_tile_straps,excepted_endpoints,0
 tfo_tile_straps,exceptions,2
 tfo_tile_straps,hold_slack_ns,0.009798
 tfo_tile_straps,period_ns,0.9434
-tfo_tile_straps,power_mw,15.1284
-tfo_tile_straps,setup_slack_ns,0.058824
+tfo_tile_straps,power_mw,15.129
+tfo_tile_straps,setup_slack_ns,0.058987
 tfo_tile_straps,synth_cells,23524
 tfo_tile_straps,timed_endpoints,14684
-tfo_tile_straps,wire_length_um,118295
+tfo_tile_straps,wire_length_um,118297
 tfo_top,bench_pass_cycles,2048
 tfo_top,bench_run_cycles,19744
 tfo_top,bench_turnaround_cycles,28
