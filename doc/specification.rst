@@ -475,6 +475,50 @@ The slew at every clock-tree pin (buffers, clock gates and clock pins)
 must not exceed 60 ps at every corner and in every mode. The tree is
 built to meet this at SS, the slowest corner.
 
+9.1 Clock gates
+---------------
+
+Each tile has one clock gate in front of its datapath (the rotators, the
+chip delay line, the squarers and the ranker) and one in front of each
+lane. The port registers, the tile control and every gate-enable
+flip-flop run on the ungated clock. Each enable is a register, so a gate
+opens one cycle after the activity that needs it, and reset opens every
+gate because a synchronous reset acts only through a running clock.
+
+A sample that stands at the tile's ports in cycle ``t`` is in the input
+register (stage 0) in cycle ``t + 1`` and in stage 5 in cycle ``t + 6``.
+A lane loads its term in stage 4 and its accumulator in stage 5, so it
+needs its clock up to cycle ``t + 6``. The rotators and the chip delay
+line load up to stage 3. After the last sample of a pass the lanes'
+snapshot is taken in stage 5, and the ranking steps 0 to ``GROUPS + 3``
+follow in cycles ``t + 7`` to ``t + GROUPS + 10``, where ``GROUPS`` is
+``2 x LANES / 4`` rounded up. The last step loads the ranker's best, so
+the tile gate is needed up to cycle ``t + GROUPS + 10``, which is
+``t + 14`` for 7 or 8 lanes. ``bc_unload`` needs no gate, because the
+results are read from the ranker's registers without loading any.
+
+The gates must follow the rules in the following table, in which ``c``
+counts ``clk`` cycles at the tile's ports. The rules hold from the
+second cycle after ``rst_n`` is first low at the ports, whatever the
+start state, and only while ``scan_en`` is low, because in shift the
+enable flip-flops shift chain data and ``scan_en`` opens every gate
+through its test enable. The rule for a closed gate also needs
+``scan_en`` low in each of the cycles that it counts. In memory BIST the
+tiles are held in reset, so every gate stays open.
+
+=====  ====================================  ==========================================
+Gate   Open in cycle ``c`` if                Closed in cycle ``c`` if
+=====  ====================================  ==========================================
+tile   ``rst_n`` low in cycle ``c - 2``, or  ``bc_valid`` low and ``rst_n`` high in
+       a register behind the gate loads in   every cycle from ``c - 14`` to ``c - 1``
+       cycle ``c``                           (``c - GROUPS - 10`` in general)
+lane   ``rst_n`` low in cycle ``c - 2``, or  ``bc_valid`` low and ``rst_n`` high in
+       the lane's term or accumulator loads  every cycle from ``c - 6`` to ``c - 1``
+       in cycle ``c``
+=====  ====================================  ==========================================
+
+In the cycles that neither column covers a gate may be open or closed.
+
 10. Power grid and IR drop
 ==========================
 
@@ -591,6 +635,18 @@ Run                 Content
 Every reset run applies each reset at its minimum length from a random
 start state, and makes an access in the first cycle after the reset
 ends.
+
+The clock-gate rules of section 9.1 are checked on every tile instance
+when the testbench runs in RTL simulation together with
+``tb/tfo_gate_check.sv``, which ``tb/bench.f`` lists after it. Its
+checkers are bound into the design, which the sign-off's testbench may
+not do, so the file is not among the sign-off's testbench sources, and
+the sign-off's own runs on the RTL, its mutants and the netlists do not
+check the gates. A checker at each gate
+cell compares the cell's enable with a monitor of its tile's ports, and
+a checker at the tile control and at each lane fails a load behind a
+closed gate. A tile that does not show all ``1 + 2 x LANES`` gate cells
+and load checks also fails the run.
 
 The ``workload`` run loads one reference whose chips change sign every
 chip, streams full-scale random samples with every lane live, and keeps

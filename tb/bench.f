@@ -40,3 +40,6 @@ tb/sram/fakeram_256x128.sv
 
 // Testbench
 tb/tfo_tb.sv
+
+// Clock gate rules, RTL simulation only
+tb/tfo_gate_check.sv

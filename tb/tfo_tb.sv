@@ -164,10 +164,15 @@ module tfo_tb;
     $display("%t: %s", $realtime, message);
   endtask
 
+  // Checks that fail in the same step as the last one are dropped, so
+  // that the verdict is printed once
   task automatic fail(input string message);
     fail_count++;
+    if (fail_count > FAIL_LIMIT) begin
+      return;
+    end
     $display("BENCH FAIL at %t: %s", $realtime, message);
-    if (fail_count >= FAIL_LIMIT) begin
+    if (fail_count == FAIL_LIMIT) begin
       finish_run();
     end
   endtask

@@ -67,6 +67,9 @@ endif
 # Reads the routed netlists and parasitics that the two whole sign-off
 # runs exported, each mode at each corner in a session of its own.
 SIGNOFF_OUT  ?= build/signoff
+# The whole runs read, by default the frozen designs' configurations
+TOP_RUN      ?= $(SIGNOFF_OUT)/tfo_top
+TILE_RUN     ?= $(SIGNOFF_OUT)/tfo_tile
 FLAT_MODES    = func:$(SDC_FILE) shift:$(SHIFT_SDC_FILE) mbist:$(MBIST_SDC_FILE)
 FLAT_CORNERS  = SS TT FF
 
@@ -76,10 +79,10 @@ top-flat-timing:
 	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(TOP_DIR)/logs/flat_timing_$${mode}_$$corner.log; \
-	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/tfo_top/layout/final.v \
-	    FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/tfo_tile/layout/final.v \
-	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/tfo_top/parasitics/$$corner.spef \
-	    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/tfo_tile/parasitics/$$corner.spef \
+	    FLAT_TOP_NETLIST=$(TOP_RUN)/layout/final.v \
+	    FLAT_BLOCK_NETLIST=$(TILE_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF=$(TOP_RUN)/parasitics/$$corner.spef \
+	    FLAT_BLOCK_SPEF=$(TILE_RUN)/parasitics/$$corner.spef \
 	    FLAT_BLOCK=tfo_tile FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$$sdc \
 	      $(PNR_RUN) flow/lib/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(FAIL|flat timing):' $$log || { echo "flat timing: no verdict in $$log"; status=1; }; \
@@ -102,10 +105,10 @@ IR_RC_FILE     = $(PLATFORM_DIR)/setRC.tcl
 
 top-combined-ir:
 	@mkdir -p $(IR_OUT)
-	$(PYTHON) flow/lib/flat_grid.py --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
-	  --block-def $(SIGNOFF_OUT)/tfo_tile/layout/final.def --block tfo_tile \
-	  --top-power $(SIGNOFF_OUT)/tfo_top/power/instances.tsv \
-	  --block-power $(SIGNOFF_OUT)/tfo_tile/power/instances.tsv \
+	$(PYTHON) flow/lib/flat_grid.py --top-def $(TOP_RUN)/layout/final.def \
+	  --block-def $(TILE_RUN)/layout/final.def --block tfo_tile \
+	  --top-power $(TOP_RUN)/power/instances.tsv \
+	  --block-power $(TILE_RUN)/power/instances.tsv \
 	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(IR_OUT)
 	@status=0; \
 	for net in VDD VSS; do \
@@ -140,7 +143,7 @@ eco-ir-tile:
 
 HOT_SPOT_THRESHOLD ?= auto
 HOT_SPOT_OUT       ?= $(IR_OUT)/hot_spots
-IR_BLOCK_DEF       ?= $(SIGNOFF_OUT)/tfo_tile/layout/final.def
+IR_BLOCK_DEF       ?= $(TILE_RUN)/layout/final.def
 IR_POWER_SCALE     ?= 1.25
 IR_SCALED_LIMIT     = 3.0
 IR_SCALED_OUT      ?= $(TOP_DIR)/combined_ir_scaled
@@ -151,10 +154,10 @@ IR_LEVELS_OUT      ?= $(IR_OUT)/levels
 # One combined analysis: output folder, block DEF, power scale, limit
 define combined_ir_run
 	@mkdir -p $(1)
-	$(PYTHON) flow/lib/flat_grid.py --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
+	$(PYTHON) flow/lib/flat_grid.py --top-def $(TOP_RUN)/layout/final.def \
 	  --block-def $(2) --block tfo_tile --power-scale $(3) \
-	  --top-power $(SIGNOFF_OUT)/tfo_top/power/instances.tsv \
-	  --block-power $(SIGNOFF_OUT)/tfo_tile/power/instances.tsv \
+	  --top-power $(TOP_RUN)/power/instances.tsv \
+	  --block-power $(TILE_RUN)/power/instances.tsv \
 	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(1)
 	@status=0; \
 	for net in VDD VSS; do \
@@ -179,12 +182,12 @@ top-combined-ir-eco:
 	$(call combined_ir_run,$(IR_ECO_OUT),$(IR_ECO_DEF),1.0,$(IR_LIMIT))
 
 top-hot-spots:
-	$(PYTHON) flow/lib/hot_spots.py --dir $(IR_OUT) --top-def $(SIGNOFF_OUT)/tfo_top/layout/final.def \
+	$(PYTHON) flow/lib/hot_spots.py --dir $(IR_OUT) --top-def $(TOP_RUN)/layout/final.def \
 	  --block-def $(IR_BLOCK_DEF) --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) \
 	  --bumps $(IR_BUMPS) --volts $(IR_VOLTS) --threshold $(HOT_SPOT_THRESHOLD) --out $(HOT_SPOT_OUT)
 
 top-ir-levels:
-	$(PYTHON) flow/lib/ir_report.py levels --dir $(IR_OUT) --block-ir $(SIGNOFF_OUT)/tfo_tile/ir \
+	$(PYTHON) flow/lib/ir_report.py levels --dir $(IR_OUT) --block-ir $(TILE_RUN)/ir \
 	  --block-def $(IR_BLOCK_DEF) --volts $(IR_VOLTS) --out $(IR_LEVELS_OUT)
 
 # The routed tile is read from final/ and never written there. Without
@@ -194,7 +197,7 @@ top-ir-levels:
 ECO_IR_INPUT  ?= $(FINAL).odb
 ECO_IR_OUTPUT ?= build/tfo_tile/eco_ir
 ECO_IR_SPOTS  ?=
-ECO_IR_TILE_IR ?= $(SIGNOFF_OUT)/tfo_tile/ir
+ECO_IR_TILE_IR ?= $(TILE_RUN)/ir
 ECO_IR_SPOT_FRACTION ?= 0.8
 ECO_IR_KEEP_CLOCKS ?= 0
 ECO_IR_TABLE   = $(or $(ECO_IR_SPOTS),$(ECO_IR_OUTPUT)/tile_spots.tsv)
