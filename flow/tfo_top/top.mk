@@ -255,3 +255,8 @@ endif
 # Clock-cell spreading of the strapped tile
 # ---------------------------------------------------------------------
 include flow/tfo_tile/eco/spread.mk
+
+# ---------------------------------------------------------------------
+# Supply straps and vias of the top over the final tile
+# ---------------------------------------------------------------------
+include flow/tfo_top/eco/eco.mk
