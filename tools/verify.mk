@@ -86,3 +86,35 @@ reset-sim-top-synth reset-sim-top-final: reset-sim-top-%:
 	  --models $(CELL_MODEL_DIR) $(addprefix --source ,$(SRAM_MODELS)) \
 	  --source tb/reset4/reset_top_tb.sv --out $(VERIFY_DIR)/reset_top_$*
 	$(call run_bench,$(VERIFY_DIR)/reset_top_$*,reset_top_tb,$@)
+
+# ---------------------------------------------------------------------
+# Clock-gate rules in RTL simulation
+# ---------------------------------------------------------------------
+# Every run of the bench, with the gate checkers bound into the RTL
+# (tb/tfo_gate_check.sv in tb/bench.f). The simulator exits 0 on a
+# failed run, so each log must end in the bench's pass line with no
+# failure line. A run's extra plusargs follow its name after a comma.
+GATE_SOURCES   ?= tb/bench.f
+GATE_CELLS     ?= $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATE_PERIOD_NS ?= 0.9434
+GATE_RUNS      ?= estimate sustained corners backpressure reset_core reset_ingress reset_both \
+                  mbist mbist_fault,+sram_fault=u_reference mbist_traffic workload
+
+.PHONY: gate-check
+gate-check:
+	$(call need_files,$(GATE_SOURCES) $(GATE_CELLS),$@)
+	@mkdir -p $(VERIFY_DIR)/gates; status=0; \
+	for entry in $(GATE_RUNS); do \
+	  name=$${entry%%,*}; extra=""; [ "$$entry" = "$$name" ] || extra=$${entry#*,}; \
+	  log=$(VERIFY_DIR)/gates/$$name.log; \
+	  $(sim_run) -f $(GATE_SOURCES) -v $(GATE_CELLS) --top tfo_tb $(SIM_OPTIONS) \
+	    +test=$$name $$extra +period_ns=$(GATE_PERIOD_NS) > $$log 2>&1 \
+	    || { echo "gates: FAIL, $$name ended with simulator status $$?, see $$log"; status=1; continue; }; \
+	  if grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "gates: FAIL, $$name, see $$log"; grep -m 2 'BENCH FAIL' $$log || true; status=1; \
+	  else \
+	    echo "gates: $$name passes $$(grep -h '^GATES' $$log | head -n 2 | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "gates: PASS, every run"; fi; \
+	exit $$status
