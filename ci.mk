@@ -10,9 +10,9 @@ CI_DIR       := build/ci
 # The block makes have a ci target of their own
 ifndef BLOCK
 
-.PHONY: ci ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
+.PHONY: ci ci-gates ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
 
-ci: ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
+ci: ci-model ci-gates ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------
@@ -20,6 +20,12 @@ ci: ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-
 # ---------------------------------------------------------------------
 ci-model:
 	$(PYTHON) -m pytest -q tests
+
+# ---------------------------------------------------------------------
+# Clock-gate rules, checked in RTL simulation
+# ---------------------------------------------------------------------
+ci-gates:
+	$(MAKE) --no-print-directory gate-check
 
 # ---------------------------------------------------------------------
 # Lock, design rules, bench and mutants of both levels
@@ -58,17 +64,68 @@ ci-early-top: ci-flow-tile
 # ---------------------------------------------------------------------
 # Whole build and sign-off, outside CI
 # ---------------------------------------------------------------------
-# Each level is built from a clean checkout to GDS and run whole, the
-# tile first, since the top's level check reads the tile's run. The own
-# scripts follow on the routed netlists.
-.PHONY: signoff
-signoff:
+# Both frozen levels are built from a clean checkout and the ECO stages
+# are applied to them in order: the tile's straps, its clock cells, and
+# the top's straps over the final tile. Every configuration then runs
+# whole, the tiles first, since the top's level check reads the final
+# tile's run, and the own scripts run on the final layouts.
+TILE_STRAP_SPOTS = floorplan/eco/tfo_tile_combined_spots.tsv floorplan/eco/tfo_tile_own_spots.tsv
+TILE_CONFIGS     = tfo_tile tfo_tile_straps tfo_tile_spread
+TOP_CONFIGS      = tfo_top tfo_top_straps
+FINAL_TILE_DIR   = build/tfo_tile/spread
+FINAL_TOP_DIR    = build/tfo_top/straps
+FINAL_RUNS       = TOP_RUN=build/signoff/tfo_top_straps TILE_RUN=build/signoff/tfo_tile_spread
+# Hot spots of the final layouts are judged at the frozen design's
+# thresholds (0.8 of its worst on each rail)
+FINAL_HOT_SPOTS  = VDD=0.5744,VSS=0.6053
+FINAL_OUT        = build/tfo_top/final_checks
+
+# Configurations run side by side, each with its own folder
+define whole_runs
+	@status=0; pids=""; \
+	for name in $(1); do \
+	  $(SIGNOFF) run signoff/$$name.toml -j 4 --record --out build/signoff/$$name \
+	    > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(1); do tail -n 1 build/signoff/$$name.log; done; \
+	exit $$status
+endef
+
+.PHONY: signoff signoff-build signoff-runs signoff-checks
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-runs
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-build:
 	$(MAKE) --no-print-directory route-tile gds-tile views-tile clock-slew-tile eco-tile final-picture-tile
 	$(MAKE) --no-print-directory bumps-top route-top gds-top clock-slew-top final-picture-top
-	$(SIGNOFF) run signoff/tfo_tile.toml -j 4 --out build/signoff/tfo_tile
-	$(SIGNOFF) run signoff/tfo_top.toml -j 4 --out build/signoff/tfo_top
-	$(MAKE) --no-print-directory scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top
-	$(MAKE) --no-print-directory flat-timing-top combined-ir-top
-	$(MAKE) --no-print-directory hot-spots-top combined-ir-scaled-top ir-levels-top
+	$(MAKE) --no-print-directory eco-ir-tile ECO_IR_OUTPUT=build/tfo_tile/straps ECO_IR_SPOTS="$(TILE_STRAP_SPOTS)"
+	$(MAKE) --no-print-directory eco-ir-gds-tile eco-ir-views-tile ECO_IR_OUTPUT=build/tfo_tile/straps
+	$(MAKE) --no-print-directory spread-clocks-tile spread-gds-tile spread-views-tile
+	$(MAKE) --no-print-directory eco-straps-top eco-straps-gds-top
+
+signoff-runs:
+	@mkdir -p build/signoff
+	$(call whole_runs,$(TILE_CONFIGS))
+	$(call whole_runs,$(TOP_CONFIGS))
+
+# The own scripts on the final layouts, each run even when one before it
+# failed, with the verdict taken from all
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k spread-clock-slew-tile gate-check \
+	  scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
+	  TILE_FINAL_NETLIST=$(FINAL_TILE_DIR)/tfo_tile.v TOP_FINAL_NETLIST=$(FINAL_TOP_DIR)/tfo_top.v || status=1; \
+	$(MAKE) --no-print-directory BLOCK=tfo_top clock-slew-check CHECK_DB=$(FINAL_TOP_DIR)/tfo_top.odb \
+	  SLEW_LOG_DIR=$(FINAL_OUT)/clock_slew TILE_VIEW_DIR=$(FINAL_TILE_DIR)/views || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing-top combined-ir-top $(FINAL_RUNS) \
+	  IR_OUT=$(FINAL_OUT)/combined_ir || status=1; \
+	$(MAKE) --no-print-directory -k hot-spots-top combined-ir-scaled-top ir-levels-top $(FINAL_RUNS) \
+	  IR_OUT=$(FINAL_OUT)/combined_ir IR_SCALED_OUT=$(FINAL_OUT)/combined_ir_scaled \
+	  HOT_SPOT_THRESHOLD=$(FINAL_HOT_SPOTS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff checks: every own script passed"; \
+	else echo "signoff checks: FAIL, see the lines above"; fi; \
+	exit $$status
 
 endif

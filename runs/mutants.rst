@@ -213,13 +213,173 @@ reset with its clock stopped. The eleven runs took 22.5 s (tile) and
 side on a loaded machine. The ``corners`` run also passes in the
 four-state simulator.
 
-6. Open points
+6. Clock gate rules
+===================
+
+Section 9.1 of the specification now states when each clock gate must
+be closed and when it must be open. The tile gate must be closed in
+every cycle that follows 14 cycles with ``bc_valid`` low and ``rst_n``
+high at the tile's ports, because the last register behind it, the
+ranker's best at ranking step ``GROUPS + 3``, loads 14 cycles after the
+last sample stood at the ports. A lane gate must be closed after 6 such
+cycles, because the lane's accumulator loads in stage 5. Every gate must
+be open in the second cycle after ``rst_n`` is low at the ports and in
+every cycle in which a register behind it loads.
+
+The rules are checked by ``tb/tfo_gate_check.sv``. It binds a port
+monitor to every ``tfo_tile``, a checker to every ``ICGx1_ASAP7_75t_R``
+cell and a load check to ``tfo_tile_ctrl`` and to every ``tfo_lane``.
+Each gate cell finds its tile's monitor by instance path, because a lane
+does not see the tile's ports. A failure goes through the bench's own
+failure task, so the run ends with its usual verdict. The checks start
+two cycles after ``rst_n`` is first low at a tile's ports and skip every
+cycle in which ``scan_en`` is high or was high in the cycle before.
+Through a reset and in memory BIST, in which the tiles are held in
+reset, they require every gate to be open. At the end of a run the file
+prints the share of checked cycles in which the gates were closed. Over
+the eleven runs in the four-state simulator the tile gates were closed
+in 3,330,952 of 5,245,182 checked cycles (63.5%) and the lane gates in
+46,737,040 of 73,432,548 (63.6%).
+
+The bench's failure task now prints its verdict once. Checks that fail
+in the same step as the twentieth are dropped, where before each of them
+printed the verdict again.
+
+6.1 Binds inside the bench
+--------------------------
+
+The binds were first placed in ``tb/tfo_tb.sv``. The sign-off's design
+check then failed at both levels, because its bench may not reach inside
+the design::
+
+    FAIL  design       13 of 14 items passed, 34 s
+            fail bench/inside: 4 places where the bench reaches inside the
+            design: tb/tfo_tb.sv:2374 bind tfo_tile, tb/tfo_tb.sv:2381 bind
+            ICGx1_ASAP7_75t_R, tb/tfo_tb.sv:2387 bind tfo_tile_ctrl,
+            tb/tfo_tb.sv:2395 bind tfo_lane
+
+The other checks of those runs went on, and the tile's mutant check
+caught mutant 28 in the ``workload`` run, with the line::
+
+    BENCH FAIL at 79.768 ns: clock gate tfo_tb.dut.u_tile_0.u_clock_gate.
+    u_icg enable 1 after 14 cycles without bc_valid at the tile's ports,
+    expected closed
+
+The mutant runs replace the tile by a flattened copy in which only the
+tile's ports and the gate cells keep their names, which is why the
+checker sits on the gate cells and not on the RTL's enable registers.
+The binds were then moved into their own file, which ``tb/bench.f``
+lists after the bench and the sign-off's bench sources do not.
+
+6.2 Each rule seen to fail
+--------------------------
+
+Each mutant of the following table was planted in a copy of the RTL
+under the build area, selected by a plusarg, and the eleven runs were
+repeated on it with the bench and ``tb/tfo_gate_check.sv``, in the
+four-state simulator and in the sign-off's two-state simulator. Both
+gave the same first failing line, except for the mutant that drives an
+unknown, which only the four-state simulator can show, and the reset
+value, which fails earlier from the two-state simulator's random start
+(2.360 ns). The first mutant is tile mutant 28. The late tile gate
+takes rank step ``GROUPS + 3`` into its enable, the late lane gate adds
+``stage_valid[5]``, and the early tile gate leaves out rank step
+``GROUPS + 2``.
+
+=================================================  ===========  ================================================
+Mutant                                             Runs failed  First failing line
+=================================================  ===========  ================================================
+``tile_enable`` stuck at 1                         11 of 11     "84.488 ns: clock gate tfo_tb.dut.u_tile_0.
+                                                                u_clock_gate.u_icg enable 1 after 14 cycles
+                                                                without bc_valid at the tile's ports, expected
+                                                                closed"
+lane ``clock_enable`` stuck at 1                   11 of 11     "76.936 ns: clock gate tfo_tb.dut.u_tile_0.
+                                                                g_frequency[0].g_lane[0].u_lane.u_clock_gate.
+                                                                u_icg enable 1 after 6 cycles without bc_valid
+                                                                at the tile's ports, expected closed"
+tile gate one cycle late                           10 of 11     "16686.616 ns: clock gate tfo_tb.dut.u_tile_0.
+                                                                u_clock_gate.u_icg enable 1 after 14 cycles
+                                                                without bc_valid at the tile's ports, expected
+                                                                closed"
+lane gate one cycle late                           10 of 11     "16679.064 ns: clock gate tfo_tb.dut.u_tile_0.
+                                                                g_frequency[0].g_lane[0].u_lane.u_clock_gate.
+                                                                u_icg enable 1 after 6 cycles without bc_valid
+                                                                at the tile's ports, expected closed"
+tile gate one cycle early                          10 of 11     "16685.672 ns: clock gate of tfo_tb.dut.
+                                                                u_tile_0.u_ctrl enable 0 while a register
+                                                                behind it loads"
+``tile_enable`` reset to 0                         11 of 11     "5.192 ns: clock gate tfo_tb.dut.u_tile_0.
+                                                                u_clock_gate.u_icg enable 0 two cycles after
+                                                                rst_n low at the tile's ports, expected open"
+``tile_enable`` unknown after ``bc_valid``         10 of 11     "14741.032 ns: clock gate of tfo_tb.dut.
+                                                                u_tile_0.u_ctrl enable x while a register
+                                                                behind it loads", then "clock gate tfo_tb.
+                                                                dut.u_tile_0.u_clock_gate.u_icg enable x"
+=================================================  ===========  ================================================
+
+The run that passed on the mutants marked 10 of 11 is ``mbist_fault``,
+which sends no pass. The two late gates show that the counts of 14 and
+6 cycles are exact. The early tile gate also fails the direct tile's
+peak check in the ``corners`` run. A copy of the bench with the tile
+gate's cell name misspelled failed at 0.010 ns with
+"tfo_tb.dut.u_tile_0: 14 clock gate cells and 15 load checks found,
+expected 15 of each". The eleven runs passed on the copy with no mutant
+selected and on the RTL itself, in both simulators.
+
+6.3 Sign-off runs
+-----------------
+
+Both levels were run with ``--only lock,design,bench,coverage,mutants
+-j 4``, once with the binds in the bench and once in their final form.
+The figures are given in the following table against those of
+section 5.
+
+=================================  ===============  ===============  ===============
+Figure                             Section 5        Binds in bench   Final
+=================================  ===============  ===============  ===============
+Tile design check                  pass             fail             pass
+Tile mutants over all modules      28 of 30         29 of 30         28 of 30
+Tile mutants in control logic      20 of 20         20 of 20         20 of 20
+Tile survivors                     28, 30           30               28, 30
+Tile coverage of lines             99.592%          99.592%          99.592%
+Tile coverage of branches          99.167%          99.167%          99.167%
+Top design check                   pass             fail             pass
+Top mutants over all modules       29 of 30         29 of 30         29 of 30
+Top mutants in control logic       19 of 20         19 of 20         19 of 20
+Top survivors                      0, 91            0, 91            0, 91
+Top coverage of lines              99.423%          99.423%          99.423%
+Top coverage of branches           98.674%          98.674%          98.674%
+Bench runs passed at each level    11 of 11         11 of 11         11 of 11
+=================================  ===============  ===============  ===============
+
+Both draws were those of section 5. Tile mutant 28 still survives in the
+final form, because the sign-off's bench may not reach inside the design
+and no port shows a gate's enable. The runs with ``tb/tfo_gate_check.sv``
+catch it, as section 6.2 shows. The top's mutant runs flatten the top,
+so even with the binds in the bench its gate cells lay in no tile module
+there, and only the direct tile was checked. With the binds in the bench
+the eleven runs took 41.0 s (tile) and 40.2 s (top) of simulation in
+all, on a machine loaded by other runs, and the sign-off noted that over
+40 s its gate-level and mutant checks slow down. The final runs, which
+do not compile the checks, took 17.1 s and 20.3 s.
+
+7. Open points
 ==============
 
-The clock-gate enables per lane and per tile are not checked by the
-bench, for the reasons given under tile 28 in section 4. Their effect is
-on power alone.
+The clock-gate rules are checked only in RTL simulation, with
+``tb/tfo_gate_check.sv`` added to the bench's sources, by ``make
+gate-check`` over the eleven runs (in CI and in ``make signoff``). Each
+run must end in the bench's pass line with no failure line; on the copy
+with ``tile_enable`` stuck at 1 the target failed in the ``estimate`` and
+``workload`` runs at 84.488 ns and 79.768 ns. The sign-off's bench cannot check them
+(section 6.1), so tile mutant 28 stays a survivor of the sign-off's
+draw. No run raises ``scan_en``, and in RTL ``scan_en`` changes no
+enable, so the checks' exemption in shift has not been exercised.
 
-The runs on the synthesized and routed netlists (gatesim) were not
-repeated for this change. The new tile is replaced by the netlist there
-as the other eight are.
+The tile's gate-level check (``--only gatesim``) passed after the
+change, with 22 of 22 items in 1,583 s: the eleven runs on the
+synthesized and on the routed netlist, each from three random starts and
+from all ones. It compiles the bench without ``tb/tfo_gate_check.sv``,
+so it shows that the change to the bench leaves the netlist runs intact,
+not that the gate rules hold on the netlists. The top's gate-level check
+was not run.
