@@ -260,9 +260,21 @@ Level         Pins              Layer   Shapes
 ============  ================  ======  ==========================================
 ``tfo_top``   ``VDD``, ``VSS``  M9      straps across the full height of the
                                         die, VDD and VSS alternating
-``tfo_tile``  ``VDD``, ``VSS``  M6      straps over the whole tile, reached from
+``tfo_tile``  ``VDD``, ``VSS``  M6      11 straps of each net across the whole
+                                        tile, and 8 shorter ones of each net
+                                        over its hot regions, all reached from
                                         the top's M7 straps
 ============  ================  ======  ==========================================
+
+The tile's shorter straps come from its strap stage (``make
+eco-ir-tile``), which adds M5 and M6 straps over the places where the
+drop of either level peaks and makes the new M6 straps part of the
+supply pins. The top's strap stage (``make eco-straps-top``) places
+M7-M6 vias at every crossing of a top M7 strap with a tile M6 pin shape,
+and extra M7 straps, at half the pitch, over the regions of each
+instance where the drop above the tile peaks. A level above that
+places the tile anew must do the same: every M6 pin shape of the tile
+must be reached by vias from above.
 
 The IR analysis assumes VDD and VSS bumps in a checkerboard at 50 um
 pitch over the whole top, 52 bumps in all, so that bumps of one rail
@@ -325,8 +337,12 @@ SRAM as an empty cell, and the SoC must merge the real macro layouts.
 ==================
 
 ``make handoff`` packs each level into ``build/handoff/LEVEL/``, with
-the files in the following table. It is run after ``make signoff`` and
-``make views-top``, and builds nothing itself. It fails when a file is
+the files in the following table. The files are those of the final
+layouts, after every ECO stage (``build/tfo_tile/spread/`` and
+``build/tfo_top/straps/``), with the whole sign-off runs of their
+configurations ``tfo_tile_spread`` and ``tfo_top_straps``. It is run
+after ``make signoff`` and ``make eco-straps-views-top``, and builds
+nothing itself. It fails when a file is
 missing, when a view is older than the database it was written from,
 when a sign-off run did not read exactly the layout, views and
 constraints being packed, or when a pin list differs from the
@@ -335,13 +351,13 @@ committed one.
 ======================  ==================================================  =========================
 File                    Content                                             Source
 ======================  ==================================================  =========================
-``LEVEL.gds``           layout, the tiles merged into the top               routed build
-``LEVEL.lef``           abstract, every layer blocked but the pins          ``make views-tile``,
-                                                                            ``make views-top``
-``LEVEL_ss.lib``,       timing view of each corner, each written alone      ``make views-tile``,
-``_tt.lib``,            from the ``func`` constraints without driving       ``make views-top``
+``LEVEL.gds``           layout, the tiles merged into the top               final layout
+``LEVEL.lef``           abstract, every layer blocked but the pins          ``spread-views-tile``,
+                                                                            ``eco-straps-views-top``
+``LEVEL_ss.lib``,       timing view of each corner, each written alone      ``spread-views-tile``,
+``_tt.lib``,            from the ``func`` constraints without driving       ``eco-straps-views-top``
 ``_ff.lib``             cells, with scan and BIST arcs kept
-``LEVEL.v``             routed netlist without fill and tap cells           routed build
+``LEVEL.v``             routed netlist without fill and tap cells           final layout
 ``LEVEL_SS.spef``,      parasitics of each corner                           whole sign-off run
 ``_TT.spef``,
 ``_FF.spef``

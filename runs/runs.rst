@@ -28,9 +28,19 @@ Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cell
 10    top       routing          +43.8    0        +9.7    0         0      25,955    second_pass
 11    tile      routing          +46.5    0        +9.9    0         0      25,743    closure
 12    top       routing          +41.5    0        +8.5    0         0      25,438    closure
+13    tile      ECO, straps      +46.4    0        +9.9    0         0      25,743    eco_tile_straps
+14    tile      ECO, clocks      +47.5    0        +9.9    0         0      25,743    eco_clock_spread
+15    top       ECO, straps      +38.6    0        +8.5    0         0      25,438    eco_top_straps
 ====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Run 11 is the tile
+Cell counts of the top leave out the eight tiles. Runs 13 to 15 are the
+scripted ECO stages on the frozen design, applied in this order: the
+tile's straps over run 11, its clock-cell moves over run 13, and the
+top's straps and vias over run 12 with run 14's views, whose abstract is
+run 13's. Their slack comes from each stage's own report after it,
+which reads the router's timer. Each has a whole sign-off run of its own
+configuration (``tfo_tile_straps``, ``tfo_tile_spread``,
+``tfo_top_straps``), given in its record. Run 11 is the tile
 without ``test_mode`` and timed under the top's pin constants, whose
 worst set read +16.5 ps; run 12 is the top on run 11's views. Both are
 the design frozen after closure and checked by whole sign-off runs

@@ -35,7 +35,7 @@ ECO_TOP_HOT_SPOTS     ?= VDD=0.5744,VSS=0.6053
 ECO_TOP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/tfo_top/eco/eco.mk BLOCK=tfo_top \
                TILE_VIEW_DIR=$(ECO_TOP_TILE_VIEWS) TILE_GDS=$(ECO_TOP_TILE_GDS)
 
-ECO_TOP_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-ir
+ECO_TOP_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-views eco-straps-ir
 
 .PHONY: $(addsuffix -top,$(ECO_TOP_TARGETS)) $(addprefix top-,$(ECO_TOP_TARGETS))
 $(addsuffix -top,$(ECO_TOP_TARGETS)):
@@ -88,6 +88,29 @@ $(ECO_TOP_DESIGN).gds: $(ECO_TOP_DESIGN).def flow/tfo_top/gds.py
 	  --allow-empty 'fakeram.*' --out $@ > $(ECO_TOP_OUTPUT)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_TOP_OUTPUT)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP_OUTPUT)/gds.log
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+# The abstract and one timing view per corner, each in a session of its
+# own, from the ECO's database and the final tile's views
+ECO_TOP_VIEWS := $(ECO_TOP_OUTPUT)/views/tfo_top
+
+# The corners are set by config.mk, which is read after this file
+top-eco-straps-views:
+	@$(ECO_TOP_MAKE) $(ECO_TOP_VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)_$(corner).lib)
+
+$(ECO_TOP_VIEWS).lef: $(ECO_TOP_DESIGN).odb
+	@mkdir -p $(@D)
+	env VIEW=lef ECO_TOP_OUTPUT=$(ECO_TOP_OUTPUT) RESULTS_DIR=$(abspath $(ECO_TOP_OUTPUT)) \
+	  $(PNR_RUN) flow/tfo_top/eco/views_eco.tcl > $(ECO_TOP_OUTPUT)/views_lef.log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP_OUTPUT)/views_lef.log; exit 1; }
+
+$(ECO_TOP_VIEWS)_%.lib: $(ECO_TOP_DESIGN).odb $(ECO_TOP_DESIGN).spef
+	@mkdir -p $(@D)
+	env VIEW=$* ECO_TOP_OUTPUT=$(ECO_TOP_OUTPUT) RESULTS_DIR=$(abspath $(ECO_TOP_OUTPUT)) \
+	  $(PNR_RUN) flow/tfo_top/eco/views_eco.tcl > $(ECO_TOP_OUTPUT)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP_OUTPUT)/views_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------
 # Drop over both levels with the straps
