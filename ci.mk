@@ -103,7 +103,7 @@ signoff-build:
 	$(MAKE) --no-print-directory eco-ir-tile ECO_IR_OUTPUT=build/tfo_tile/straps ECO_IR_SPOTS="$(TILE_STRAP_SPOTS)"
 	$(MAKE) --no-print-directory eco-ir-gds-tile eco-ir-views-tile ECO_IR_OUTPUT=build/tfo_tile/straps
 	$(MAKE) --no-print-directory spread-clocks-tile spread-gds-tile spread-views-tile
-	$(MAKE) --no-print-directory eco-straps-top eco-straps-gds-top
+	$(MAKE) --no-print-directory eco-straps-top eco-straps-gds-top eco-straps-views-top
 
 signoff-runs:
 	@mkdir -p build/signoff
