@@ -187,17 +187,35 @@ routing checks passed as well::
     PASS  routing      6 of 6 items passed, 202 s
     PASS  frozen       6 of 6 items passed, 106 s
 
-6. Not run or not checked
+6. Whole sign-off run
+=====================
+
+The whole run of ``tfo_tile_spread`` ended ``SIGNOFF PASS`` with 28
+checks, in 53 min at commit ``bb5cb13`` with ``--record``
+(``runs/excerpts/tile_spread_signoff.txt``). The frozen check found no
+change of logic, pins, pin order, outline or placement beyond the 67
+listed cells, and no cell added, removed or resized (108 nets routed
+again, fill left out). Setup read +59.1 ps at SS and hold +9.8 ps at FF,
+the shift setup +1,788.6 ps, power 15.14 mW, and DRC, LVS, the gate-level
+runs and the equivalence proof passed::
+
+    ir: drop/VDD 0.23686 % (at most 0.6), 1.66 mV at clkbuf_0__03627_ (63.396, 44.01)
+    ir: drop/VSS 0.21443 % (at most 0.6), 1.5 mV at u_ranker.results[27]$_DFFE_PP_ (113.913, 29.7)
+    goals: ir_drop_pct 0.23686 (at most 0.24)
+    frozen figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=67, nets_rerouted=108
+    SIGNOFF PASS tfo_tile_spread: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The tile's own drop fell from 0.239% to 0.237% on VDD and from 0.234%
+to 0.214% on VSS against the strapped tile. The mutant check gave 28 of
+30 and 20 of 20 with the survivors 28 and 30 (``runs/mutants.rst``).
+
+7. Not run or not checked
 =========================
 
-* The whole sign-off run of ``tfo_tile_spread`` was not made, and no
-  DRC deck, LVS or sign-off timing was run on the spread tile. The
-  power, ir and goals checks had not finished when this was written, so
-  the tile's own drop and the goal are not known.
-* The cell power of the combined analysis is the frozen tile's. The
-  rerouted clock nets' new capacitance is not in it.
-* The top was not rebuilt or timed with the spread tile's views, flat
-  timing was not run, and the views were not compared with the
-  strapped tile's.
+* The cell power of the analysis before the run is the frozen tile's.
+  The figures over both levels on the final layouts, with this run's
+  power, are in ``runs/eco_top_straps.rst``.
 * Mode ``mbist`` is timed at the tile only through the pin-constant
   sets.
+* The root buffer ``clkbuf_0__03627_``, the tile's own worst VDD cell,
+  found no place that gained 10% in the model and stays.
