@@ -10,7 +10,7 @@ Design Review
 The following table lists every fault found in the plan, with its
 failing case, severity, fix and the run or script that covers it. Rows
 R1 to R12 come from the review of the first plan, rows S1 to S5 from
-the review of the revised plan, and rows S6 and S7 from the design as
+the review of the revised plan, and rows S6 to S9 from the design as
 built.
 
 .. list-table::
@@ -214,3 +214,30 @@ built.
      - Flat timing script in every mode and corner (+23.5 ps worst
        setup, runs 11 and 12); pin-constant report of the tile's route
        stage (+16.5 ps worst set)
+   * - S8
+     - medium
+     - Over both levels the frozen design's drop peaked at 0.718% VDD
+       and 0.757% VSS in 64 and 44 hot spots in every tile, over the
+       chip delay line's last taps, its repair buffers and the clock
+       buffers, where an instance lies under the other rail's bumps. The
+       top reached each tile through 11 M6 straps of each net only.
+     - Three ECO stages on the frozen databases, in order: tile straps
+       over both levels' hot spots and the tile's own worst cells, with
+       the new M6 straps made supply pins; clock cells moved off crowded
+       rail segments; the top's vias onto every tile M6 strap and M7
+       straps over each instance where the drop above the tile peaks.
+     - Combined IR script with the pinned thresholds on the final
+       layouts, and the whole runs of ``tfo_tile_straps``,
+       ``tfo_tile_spread`` and ``tfo_top_straps`` (runs 13 to 15)
+   * - S9
+     - low
+     - No rule said when a tile or lane clock gate must close, so a gate
+       stuck open (tile mutant 28) passed every bench run. The
+       sign-off's testbench may not reach inside the design, and no
+       port shows a gate's enable.
+     - Specification section 9.1 states when each gate must be closed
+       and open. Checkers bound to every gate cell and load, kept out
+       of the sign-off's testbench sources, check it in RTL simulation.
+     - ``make gate-check`` over the eleven runs, in CI; seven planted
+       gate mutants fail it. Mutant 28 stays a survivor of the
+       sign-off's draw.

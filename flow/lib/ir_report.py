@@ -237,6 +237,7 @@ def levels(args):
     os.makedirs(args.out, exist_ok=True)
 
     lines = []
+    misses = 0
     for net in args.nets:
         combined = read_voltages(os.path.join(args.dir, "%s.voltage.csv" % net), net, args.volts, args.power_nets)
         block = read_voltages(os.path.join(args.block_ir, "%s.voltage.csv" % net), net, args.volts, args.power_nets)
@@ -262,19 +263,30 @@ def levels(args):
             fail("%s: %d block cells have no voltage in %s" % (net, missing, args.block_ir))
         block_worst = max(value[2] for value in block.values())
         rest_worst = max(worst_rest.values())
-        lines.append("ir levels: %s block alone worst %.3f %% (its own sign-off solve)" % (net, block_worst))
+        lines.append("ir levels: %s block alone worst %.3f %% (its own sign-off solve, at most %.2f %%)"
+                     % (net, block_worst, args.block_limit))
         for part in sorted(worst_rest, key=lambda key: (key != "top", key)):
             lines.append("ir levels: %s above the block %-9s worst %.3f %%" % (net, part, worst_rest[part]))
+        lines.append("ir levels: %s above the block worst %.3f %% (at most %.2f %%)" % (net, rest_worst, args.above_limit))
+        if block_worst > args.block_limit:
+            lines.append("FAIL: %s block alone %.3f %% is over %.2f %%" % (net, block_worst, args.block_limit))
+            misses += 1
+        if rest_worst > args.above_limit:
+            lines.append("FAIL: %s above the block %.3f %% is over %.2f %%" % (net, rest_worst, args.above_limit))
+            misses += 1
         picture = os.path.join(args.out, "block_ir_%s.png" % net.lower())
         draw(picture, block_die, list(block.values()), max(block_worst, 0.01), args.bin / 2)
         lines.append("ir levels: %s map %s (blue 0 to red %.3f %%)" % (net, picture, block_worst))
         picture = os.path.join(args.out, "above_block_ir_%s.png" % net.lower())
         draw(picture, die, rest_cells, max(rest_worst, 0.01), args.bin)
         lines.append("ir levels: %s map %s (blue 0 to red %.3f %%)" % (net, picture, rest_worst))
+    lines.append("ir levels: %s" % ("PASS" if misses == 0 else "FAIL"))
     text = "\n".join(lines)
     print(text)
     with open(os.path.join(args.out, "levels.txt"), "w") as out:
         out.write(text + "\n")
+    if misses:
+        sys.exit(1)
 
 
 def main():
@@ -305,6 +317,8 @@ def main():
     split.add_argument("--volts", type=float, required=True)
     split.add_argument("--units", type=int, default=1000)
     split.add_argument("--bin", type=float, default=2.0, help="map cell in um")
+    split.add_argument("--block-limit", type=float, required=True, help="share of the block alone, percent")
+    split.add_argument("--above-limit", type=float, required=True, help="share above the block, percent")
     split.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "sources":

@@ -150,6 +150,10 @@ IR_SCALED_OUT      ?= $(TOP_DIR)/combined_ir_scaled
 IR_ECO_DEF         ?= build/tfo_tile/eco_ir/tfo_tile.def
 IR_ECO_OUT         ?= $(TOP_DIR)/combined_ir_eco
 IR_LEVELS_OUT      ?= $(IR_OUT)/levels
+# Each level's share of the drop budget (TFO Estimator Specification,
+# section 10.2)
+IR_BLOCK_SHARE      = 0.6
+IR_ABOVE_SHARE      = 1.8
 
 # One combined analysis: output folder, block DEF, power scale, limit
 define combined_ir_run
@@ -188,7 +192,8 @@ top-hot-spots:
 
 top-ir-levels:
 	$(PYTHON) flow/lib/ir_report.py levels --dir $(IR_OUT) --block-ir $(TILE_RUN)/ir \
-	  --block-def $(IR_BLOCK_DEF) --volts $(IR_VOLTS) --out $(IR_LEVELS_OUT)
+	  --block-def $(IR_BLOCK_DEF) --volts $(IR_VOLTS) --block-limit $(IR_BLOCK_SHARE) \
+	  --above-limit $(IR_ABOVE_SHARE) --out $(IR_LEVELS_OUT)
 
 # The routed tile is read from final/ and never written there. Without
 # a hot-spot table (ECO_IR_SPOTS empty), the places come from the
