@@ -520,6 +520,12 @@ worst cell on VDD lies on the east edge, outside these straps.
 9.3 Not run or open
 -------------------
 
+The items below were open when this record was written. The joined
+straps, the clock-cell stage, the top's straps and the top's sign-off
+on the final tile followed, and are recorded in
+``runs/eco_tile_straps.rst``, ``runs/eco_clock_spread.rst`` and
+``runs/eco_top_straps.rst``.
+
 * The top has not been run on the views of either strapped tile, so the
   combined figures of 9.1 are not yet signed off at the top, and flat
   timing and the clock-slew script have not been run on them. The
