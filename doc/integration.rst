@@ -305,8 +305,19 @@ both levels    2.4%     bumps                   every cell of every instance
 Power is taken over the power window of the ``workload`` run
 (``virus_start_ns`` to ``virus_end_ns``). The power of each level over
 that window is ``power_mw`` in ``runs/signoff.csv``, per instance for
-the tile and with its eight tiles and SRAMs for the top. The measured
-drops of the last whole runs are kept in the run records in ``runs/``.
+the tile and with its eight tiles and SRAMs for the top. The drops of
+the final layouts are given in the following table, from the whole runs
+of ``tfo_tile_spread`` and ``tfo_top_straps`` and the combined IR script
+on them.
+
+=======================================  ==========  ==========  ==========
+Analysis                                 VDD         VSS         Limit
+=======================================  ==========  ==========  ==========
+tile, from its M6 pins                   0.237%      0.214%      0.6%
+top, from the bumps                      0.616%      0.604%      1.8%
+both levels, from the bumps              0.504%      0.508%      2.4%
+both levels, 1.25 times the virus power  0.630%      0.635%      3%
+=======================================  ==========  ==========  ==========
 
 10. SRAM estimates
 ==================
