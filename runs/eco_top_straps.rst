@@ -275,6 +275,16 @@ and all ones, and the fault run reported ``mbist_fail 00100``
 The mutant check drew as before: 29 of 30 and 19 of 20, with the
 survivors 0 and 91.
 
+The release bars were run on this configuration with ``--release`` at
+the same commit, and on ``tfo_tile_spread`` at ``bb5cb13``. Both ended
+``SIGNOFF PASS``, the top with 31 checks, its record check comparing 21
+figures with ``runs/signoff.csv``, and the tile with 29
+(``runs/excerpts/top_straps_release.txt``, ``tile_spread_release.txt``)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tfo_top_straps: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS tfo_tile_spread: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
 8. Own checks on the final layouts
 ==================================
 
