@@ -205,6 +205,15 @@ runs and the equivalence proof passed::
     frozen figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=67, nets_rerouted=108
     SIGNOFF PASS tfo_tile_spread: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
+The drop at every one of the 261 tree cells, in its worst instance,
+is listed in ``runs/excerpts/clock_cells_drop.tsv`` for the strapped
+tile, the spread tile and the final layouts (``clock_cells.py --all``
+on each analysis, joined by ``flow/tfo_tile/eco/clock_compare.py``,
+which fails when the tables list other cells). The worst tree cell
+reads 0.556% VDD and 0.556% VSS with the strapped tile, 0.548% and
+0.545% with the spread tile, and 0.504% and 0.500% on the final layouts
+with the top's straps.
+
 The tile's own drop fell from 0.239% to 0.237% on VDD and from 0.234%
 to 0.214% on VSS against the strapped tile. The mutant check gave 28 of
 30 and 20 of 20 with the survivors 28 and 30 (``runs/mutants.rst``).
