@@ -29,11 +29,19 @@ Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cell
 11    tile      routing          +46.5    0        +9.9    0         0      25,743    closure
 12    top       routing          +41.5    0        +8.5    0         0      25,438    closure
 13    tile      ECO, straps      +46.4    0        +9.9    0         0      25,743    eco_tile_straps
-14    tile      ECO, clocks      +47.5    0        +9.9    0         0      25,743    eco_clock_spread
+14    tile      ECO, clocks      +47.5    0        +9.0    0         0      25,743    eco_clock_spread
 15    top       ECO, straps      +38.6    0        +8.5    0         0      25,438    eco_top_straps
+16    tile      clean, all ECOs  +47.5    0        +9.0    0         0      25,743    release_1_0
+17    top       clean, all ECOs  +38.6    0        +8.5    0         0      25,438    release_1_0
 ====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 13 to 15 are the
+Cell counts of the top leave out the eight tiles. Runs 16 and 17 are
+the clean ``make signoff`` of release 1.0, from a fresh clone of
+``ded89c1`` with an empty build folder: both frozen levels and the
+three ECO stages rebuilt from committed files, with netlists, DEFs and
+views identical to those of runs 11 to 15, and their figures are those
+of the last ECO stage of each level. All five sign-off configurations
+ended ``SIGNOFF PASS`` in that run. Runs 13 to 15 are the
 scripted ECO stages on the frozen design, applied in this order: the
 tile's straps over run 11, its clock-cell moves over run 13, and the
 top's straps and vias over run 12 with run 14's views, whose abstract is

@@ -35,6 +35,24 @@ tfo_tile_ir,setup_slack_ns,0.058681
 tfo_tile_ir,synth_cells,23524
 tfo_tile_ir,timed_endpoints,14684
 tfo_tile_ir,wire_length_um,118276
+tfo_tile_spread,bench_pass_cycles,2048
+tfo_tile_spread,bench_run_cycles,19744
+tfo_tile_spread,bench_turnaround_cycles,28
+tfo_tile_spread,bench_virus_end_ns,18611
+tfo_tile_spread,bench_virus_start_ns,14721.3
+tfo_tile_spread,bench_window_cycles,4131
+tfo_tile_spread,cell_area_um2,3741.16
+tfo_tile_spread,core_area_um2,6503.38
+tfo_tile_spread,die_area_um2,6877.09
+tfo_tile_spread,excepted_endpoints,0
+tfo_tile_spread,exceptions,2
+tfo_tile_spread,hold_slack_ns,0.009798
+tfo_tile_spread,period_ns,0.9434
+tfo_tile_spread,power_mw,15.1366
+tfo_tile_spread,setup_slack_ns,0.059146
+tfo_tile_spread,synth_cells,23524
+tfo_tile_spread,timed_endpoints,14684
+tfo_tile_spread,wire_length_um,118372
 tfo_tile_straps,bench_pass_cycles,2048
 tfo_tile_straps,bench_run_cycles,19744
 tfo_tile_straps,bench_turnaround_cycles,28
