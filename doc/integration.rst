@@ -307,7 +307,8 @@ Power is taken over the power window of the ``workload`` run
 that window is ``power_mw`` in ``runs/signoff.csv``, per instance for
 the tile and with its eight tiles and SRAMs for the top. The drops of
 the final layouts are given in the following table, from the whole runs
-of ``tfo_tile_spread`` and ``tfo_top_straps`` and the combined IR script
+of ``tfo_tile_spread`` and ``tfo_top_straps`` in the clean sign-off run
+of release 1.0 (``runs/release_1_0.rst``) and the combined IR script
 on them.
 
 =======================================  ==========  ==========  ==========
@@ -405,7 +406,10 @@ The following were not checked, or rest on assumptions:
   not modelled.
 * DRC was run with the flow's deck for the kit, which is not a
   sign-off deck, and antennas were not checked, since the kit has no
-  antenna rules.
+  antenna rules. The sign-off command runs that deck on a draw of
+  10 um windows, not the whole die: 36 of the tile's 72 and 242 of the
+  top's 1,206 in each whole run; ``runs/release_1_0.rst``, section 7,
+  gives the further draws that were run.
 * Misses that the sign-off command does not judge stand in
   ``signoff/pending`` with their figures, and the verdict of each
   level's run is in its hand-off manifest.
