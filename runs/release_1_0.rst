@@ -248,10 +248,34 @@ record leaving those out, found the 3,919,340 records of the tile and
 the 10,064,573 of the top equal (it fails on a GDS of another stage and
 on a cut file).
 
-The sign-off's DRC deck runs on a draw of 10 um windows: 36 of the
-tile's 72 and 242 of the top's 1,206 in each whole run, the same draw
-each time. Further draws of the final layouts are run after the clean
-run, each with ``signoff run CONFIG --only drc --seed N -j 4``.
+The sign-off's DRC deck runs on a draw of windows of about 10 um: 36 of
+the tile's 72 and 242 of the top's 1,206 in each whole run, the same
+draw each time, which favours the windows with more signal wires.
+Further draws of the final layouts were run after the clean run on the
+same build, each with ``signoff run CONFIG --only drc --seed N --out
+build/signoff/drc_LEVEL_seedN`` (``-j`` 3 or 4, one to three side by
+side). Every draw ended ``PASS`` with 0 violations:
+
+========================  =============  ==============  ==================================
+Configuration             Seeds          Each draw       Windows checked, all draws
+========================  =============  ==============  ==================================
+``tfo_tile_spread``       1 to 11        36 of 72        72 of 72, the whole tile
+``tfo_top_straps``        1 and 2        242 of 1,206    435 to 439 of 1,206 (about 36%)
+========================  =============  ==============  ==================================
+
+With the whole run's draw, twelve draws of the tile checked every one
+of its windows with 0 violations, so the tile's layout, which each of
+the eight instances repeats, has been through the sign-off deck whole.
+``runs/probes/drc_windows.py`` finds where each drawn window lies from
+the shapes that its file holds and counts the union of the draws; on
+the tile it places every window of every draw on its own place of the
+grid. On the top it places 241, 241 and 240 of the 242 windows of the
+whole run and the two draws on places of their own: two windows of one
+draw fall on one place, so the union lies between 435 and 439, and the script marks those
+runs FAIL. It also fails on a folder that holds no window. The
+other windows of the top, about 64%, were not checked by the sign-off
+deck: each draw took about 54 min at ``-j 4``, and covering the whole
+top by draws was not attempted in this session.
 
 The picture at the head of the README was drawn from the clean run's
 final top DEF by ``flow/tfo_top/picture.tcl``, which ``make`` runs for
@@ -325,4 +349,6 @@ parasitics), and flat timing on the final layouts reads +24.3 ps in
 * The SRAMs' power, and so every IR figure, and their timing rest on
   the specification's estimates and the typical view.
 * The DRC deck of the sign-off command judges the windows it draws, not
-  the whole die (section 7), and the kit has no antenna rules.
+  the whole die. With further draws every window of the tile has been
+  checked, but only about 36% of the top's (section 7). The kit has no
+  antenna rules.
