@@ -408,8 +408,9 @@ The following were not checked, or rest on assumptions:
   sign-off deck, and antennas were not checked, since the kit has no
   antenna rules. The sign-off command runs that deck on a draw of
   10 um windows, not the whole die: 36 of the tile's 72 and 242 of the
-  top's 1,206 in each whole run; ``runs/release_1_0.rst``, section 7,
-  gives the further draws that were run.
+  top's 1,206 in each whole run. Further draws checked every window of
+  the tile and about 36% of the top's (``runs/release_1_0.rst``,
+  section 7).
 * Misses that the sign-off command does not judge stand in
   ``signoff/pending`` with their figures, and the verdict of each
   level's run is in its hand-off manifest.
