@@ -19,7 +19,7 @@ and each figure of the README beside the clean run's.
 ============================  ==============================================
 Item                          Value
 ============================  ==============================================
-Commit                        ``ded89c1`` (``ded89c1e…``, head of ``main``)
+Commit                        ``ded89c1f0ee29b9376d89ba18e9e3c6104810b22``, the head of ``main``
 Checkout                      a fresh clone with no local change;
                               ``build/`` a link to a new, empty folder
 Command                       ``make signoff``, detached from the shell,
@@ -34,8 +34,10 @@ Sign-off runs                 ``-j 4`` each; the three tile configurations
                               side by side, each with ``--record``
 Own scripts                   one session at a time, the simulator on 4
                               threads (``VERIFY_THREADS``)
-Machine                       15 cores, 47 GB, no other layout or sign-off
-                              run beside it
+Machine                       15 cores, 47 GB; beside it no other layout
+                              or sign-off run, only the one-thread timing
+                              probes of section 8 and the picture of
+                              section 7
 ============================  ==============================================
 
 The build folder started empty, so every stage ran: synthesis, layout
