@@ -364,10 +364,19 @@ def test_pass_command(tmp_path, capsys):
 # Generated cases
 # =====================================================================
 
-def test_committed_cases_are_current(tmp_path):
-    gen_cases.main(["--out", str(tmp_path)])
-    written = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in (ROOT / "tests" / "cases").glob("*.hex"))
+@pytest.fixture(scope="module")
+def written_cases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("written")
+    gen_cases.main(["--out", str(folder / "cases"), "--fast-out", str(folder / "cases_fast")])
+    return folder
+
+
+@pytest.mark.parametrize("folder", ["cases", "cases_fast"])
+def test_committed_cases_are_current(written_cases, folder):
+    written_folder = written_cases / folder
+    committed_folder = ROOT / "tests" / folder
+    written = sorted(path.name for path in written_folder.iterdir())
+    committed = sorted(path.name for path in committed_folder.glob("*.hex"))
     assert written == committed
-    match, mismatch, errors = filecmp.cmpfiles(tmp_path, ROOT / "tests" / "cases", written, shallow=False)
+    match, mismatch, errors = filecmp.cmpfiles(written_folder, committed_folder, written, shallow=False)
     assert mismatch == [] and errors == []
