@@ -5,6 +5,13 @@
 
 package tfo_pkg;
 
+  // Speed grade: 1 selects the pipeline of the 1.2 GHz grade
+`ifdef TFO_GRADE_FAST
+  localparam bit FAST = 1'b1;
+`else
+  localparam bit FAST = 1'b0;
+`endif
+
   // Sizing
   localparam int LANES       = 7;
   localparam int TILES       = 8;

@@ -18,6 +18,12 @@ module tfo_chip_delay #(
 
   output logic [LANES-1:0][3:0]  tap_level,
   output logic [LANES-1:0]       tap_present
+`ifdef TFO_GRADE_FAST
+  ,
+  // Copies of the taps for the lanes of the second frequency
+  output logic [LANES-1:0][3:0]  tap_level_copy,
+  output logic [LANES-1:0]       tap_present_copy
+`endif
 );
 
   // The longest tap is (LANES - 1) x 8 samples back
@@ -106,5 +112,32 @@ module tfo_chip_delay #(
       end
     end
   end
+
+`ifdef TFO_GRADE_FAST
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      for (int d = 0; d < LANES; d++) begin
+        case (code3)
+          2'd0: begin
+            tap_level_copy[d]   <= line_level[d];
+            tap_present_copy[d] <= line_present[d];
+          end
+          2'd1: begin
+            tap_level_copy[d]   <= line_level[2*d];
+            tap_present_copy[d] <= line_present[2*d];
+          end
+          2'd2: begin
+            tap_level_copy[d]   <= line_level[4*d];
+            tap_present_copy[d] <= line_present[4*d];
+          end
+          default: begin
+            tap_level_copy[d]   <= line_level[8*d];
+            tap_present_copy[d] <= line_present[8*d];
+          end
+        endcase
+      end
+    end
+  end
+`endif
 
 endmodule

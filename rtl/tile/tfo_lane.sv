@@ -41,6 +41,23 @@ module tfo_lane (
     end
   end
 
+`ifdef TFO_GRADE_FAST
+  // The pass flags arrive a stage early and are registered here, which
+  // keeps their fan-out inside the lane
+  logic pass_first;
+  logic pass_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_first <= 1'b0;
+      pass_last  <= 1'b0;
+    end else begin
+      pass_first <= stage_first;
+      pass_last  <= stage_last;
+    end
+  end
+`endif
+
   tfo_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (clock_enable),
@@ -111,6 +128,21 @@ module tfo_lane (
   // fan-out off the carry path.
   assign sum_i  = accumulator_i + ACC_W'(term_i);
   assign sum_q  = accumulator_q + ACC_W'(term_q);
+`ifdef TFO_GRADE_FAST
+  assign next_i = pass_first ? ACC_W'(term_i) : sum_i;
+  assign next_q = pass_first ? ACC_W'(term_q) : sum_q;
+
+  always_ff @(posedge lane_clk) begin
+    if (stage_valid[5]) begin
+      accumulator_i <= next_i;
+      accumulator_q <= next_q;
+    end
+    if (stage_valid[5] && pass_last) begin
+      snapshot_i <= next_i[ACC_W-1 -: 16];
+      snapshot_q <= next_q[ACC_W-1 -: 16];
+    end
+  end
+`else
   assign next_i = stage_first ? ACC_W'(term_i) : sum_i;
   assign next_q = stage_first ? ACC_W'(term_q) : sum_q;
 
@@ -124,5 +156,6 @@ module tfo_lane (
       snapshot_q <= next_q[ACC_W-1 -: 16];
     end
   end
+`endif
 
 endmodule

@@ -46,6 +46,50 @@ module tfo_magnitude #(
     end
   end
 
+`ifdef TFO_GRADE_FAST
+  // The group's snapshots are registered first, which keeps the select
+  // and its fan-out off the squarers. The cross and lower products are
+  // summed with the squares, so that the last stage adds two words.
+  logic [3:0][15:0] selected_i;
+  logic [3:0][15:0] selected_q;
+  logic             square_load;
+
+  always_ff @(posedge clk) begin
+    square_load <= |square_select;
+    if (|square_select) begin
+      selected_i <= operand_i;
+      selected_q <= operand_q;
+    end
+  end
+
+  logic [3:0][15:0]        upper;
+  logic [3:0][27:0]        lower;
+  logic [3:0][17:0]        middle_sum;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      middle_sum[p] = cross_product(selected_i[p]) + cross_product(selected_q[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_load) begin
+      for (int p = 0; p < 4; p++) begin
+        upper[p] <= upper_square(selected_i[p][15:8]) + upper_square(selected_q[p][15:8]);
+        lower[p] <= (28'(signed'(middle_sum[p])) <<< 9) + 28'(lower_square(selected_i[p][7:0]))
+                    + 28'(lower_square(selected_q[p][7:0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
+      for (int p = 0; p < 4; p++) begin
+        magnitude[p] <= {upper[p], 16'd0} + 32'(signed'(lower[p]));
+      end
+    end
+  end
+`else
   // Each operand is split into a signed upper byte and an unsigned lower
   // byte, so that a square is (hh << 16) + (hl << 9) + ll over two stages.
   logic [3:0][15:0] upper;
@@ -69,6 +113,7 @@ module tfo_magnitude #(
       end
     end
   end
+`endif
 
   // Byte products
   function automatic logic [15:0] upper_square(input logic signed [7:0] high);

@@ -56,6 +56,48 @@ module tfo_ranker #(
   // In every compare below a later candidate replaces an earlier one only
   // when strictly larger, so ties keep the lower index.
 
+`ifdef TFO_GRADE_FAST
+  // Best of the group in one step
+  // A candidate wins when it is larger than every earlier one and no
+  // later one is larger, so exactly one wins and ties keep the lower index.
+  logic [3:0][3:0]    larger;
+  logic [3:0]         wins;
+  logic [31:0]        winner_magnitude;
+  logic [1:0]         winner;
+  logic [31:0]        group_magnitude;
+  logic [INDEX_W-1:0] group_index;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        larger[p][q] = magnitude[p] > magnitude[q];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      wins[p] = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        if (q < p) begin
+          wins[p] = wins[p] & larger[p][q];
+        end else if (q > p) begin
+          wins[p] = wins[p] & !larger[q][p];
+        end
+      end
+    end
+    winner_magnitude = '0;
+    for (int p = 0; p < 4; p++) begin
+      winner_magnitude = winner_magnitude | (magnitude[p] & {32{wins[p]}});
+    end
+    winner = {wins[3] | wins[2], wins[3] | wins[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (|rank_select) begin
+      group_magnitude <= winner_magnitude;
+      group_index     <= {group, winner};
+    end
+  end
+
+`else
   // Pairs within the group
   logic               lower_second;
   logic               upper_second;
@@ -91,6 +133,8 @@ module tfo_ranker #(
       group_index     <= {pair_group, upper_wins, upper_wins ? upper_choice : lower_choice};
     end
   end
+
+`endif
 
   // Best of the pass
   always_ff @(posedge clk) begin

@@ -15,6 +15,9 @@ module tfo_rotator #(
 
   input  logic [15:0]        f0_next,
   input  logic [15:0]        fs_next,
+`ifdef TFO_GRADE_FAST
+  input  logic [15:0]        fs_scaled,
+`endif
   input  logic [23:0]        sample,
 
   output logic signed [12:0] rotated_i,
@@ -103,6 +106,115 @@ module tfo_rotator #(
     return angle[7] ? -magnitude : magnitude;
   endfunction
 
+`ifdef TFO_GRADE_FAST
+  // Frequency f0 + (2t + k) fs
+  // The control forms (2t + k) fs when the word arrives, which the fast
+  // grade's interface requires at least one cycle ahead of bc_first.
+  logic [15:0] frequency;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      frequency <= f0_next + fs_scaled;
+    end
+  end
+
+  // Stage 1: phase
+  logic [15:0]        phase;
+  logic signed [11:0] sample1_i;
+  logic signed [11:0] sample1_q;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      phase     <= start ? 16'd0 : phase + frequency;
+      sample1_i <= sample[11:0];
+      sample1_q <= sample[23:12];
+    end
+  end
+
+  // Stage 2: sine and cosine as magnitude and sign
+  // Both halves of the quarter wave are looked up at once, so that no
+  // subtraction stands ahead of the table.
+  function automatic logic [10:0] wave_magnitude(input logic [7:0] angle);
+    logic [10:0] rising;
+    logic [10:0] falling;
+    rising  = quarter_sine({1'b0, angle[5:0]});
+    falling = quarter_sine(7'd64 - {1'b0, angle[5:0]});
+    return angle[6] ? falling : rising;
+  endfunction
+
+  logic [7:0]         cosine_angle;
+  logic [10:0]        cosine_magnitude;
+  logic [10:0]        sine_magnitude;
+  logic               cosine_negative;
+  logic               sine_negative;
+  logic signed [11:0] sample2_i;
+  logic signed [11:0] sample2_q;
+
+  assign cosine_angle = phase[15:8] + 8'd64;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      cosine_magnitude <= wave_magnitude(cosine_angle);
+      sine_magnitude   <= wave_magnitude(phase[15:8]);
+      cosine_negative  <= cosine_angle[7];
+      sine_negative    <= phase[15];
+      sample2_i        <= sample1_i;
+      sample2_q        <= sample1_q;
+    end
+  end
+
+  // Stage 3: the four products of the complex multiply
+  // A product s x (-m) is formed as (~s) x m + m. The product I sin is
+  // taken negated, so that both sums of stage 4 are additions.
+  function automatic logic signed [22:0] signed_product(
+    input logic signed [11:0] sample_value,
+    input logic [10:0]        magnitude,
+    input logic               negative
+  );
+    logic signed [11:0] operand;
+    logic signed [11:0] factor;
+    logic signed [22:0] product;
+    operand = negative ? ~sample_value : sample_value;
+    factor  = {1'b0, magnitude};
+    product = operand * factor;
+    return product + (negative ? 23'(magnitude) : 23'd0);
+  endfunction
+
+  logic signed [22:0] product_ic;
+  logic signed [22:0] product_qs;
+  logic signed [22:0] product_qc;
+  logic signed [22:0] product_is;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      product_ic <= signed_product(sample2_i, cosine_magnitude, cosine_negative);
+      product_qs <= signed_product(sample2_q, sine_magnitude, sine_negative);
+      product_qc <= signed_product(sample2_q, cosine_magnitude, cosine_negative);
+      product_is <= signed_product(sample2_i, sine_magnitude, !sine_negative);
+    end
+  end
+
+  // Stage 4: rotated sample and three times it for the lanes
+  logic signed [23:0] sum_i;
+  logic signed [23:0] sum_q;
+  logic signed [14:0] wide_i;
+  logic signed [14:0] wide_q;
+
+  assign sum_i  = 24'(product_ic) + 24'(product_qs);
+  assign sum_q  = 24'(product_qc) + 24'(product_is);
+  assign wide_i = 15'(sum_i >>> 11);
+  assign wide_q = 15'(sum_q >>> 11);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      rotated_i <= 13'(wide_i);
+      rotated_q <= 13'(wide_q);
+      tripled_i <= wide_i + (wide_i <<< 1);
+      tripled_q <= wide_q + (wide_q <<< 1);
+    end
+  end
+
+`else
   // Frequency f0 + (2t + k) fs
   // It is loaded with the first sample of a pass and first used by the
   // second, so the previous pass's samples still in the stages keep theirs.
@@ -179,5 +291,7 @@ module tfo_rotator #(
       tripled_q <= wide_q + (wide_q <<< 1);
     end
   end
+
+`endif
 
 endmodule

@@ -76,6 +76,9 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
   logic [15:0]        f0_next;
   logic [15:0]        fs_next;
   logic [1:0]         code_next;
+`ifdef TFO_GRADE_FAST
+  logic [1:0][15:0]   fs_scaled;
+`endif
   logic [5:0]         stage_valid;
   logic [2:0]         stage_first;
   logic               lane_first;
@@ -109,6 +112,9 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
     .f0_next       (f0_next),
     .fs_next       (fs_next),
     .code_next     (code_next),
+`ifdef TFO_GRADE_FAST
+    .fs_scaled     (fs_scaled),
+`endif
     .stage_valid   (stage_valid),
     .stage_first   (stage_first),
     .lane_first    (lane_first),
@@ -151,6 +157,9 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
       .start       (stage_first[0]),
       .f0_next     (f0_next),
       .fs_next     (fs_next),
+`ifdef TFO_GRADE_FAST
+      .fs_scaled   (fs_scaled[k]),
+`endif
       .sample      (sample_q),
       .rotated_i   (rotated_i[k]),
       .rotated_q   (rotated_q[k]),
@@ -161,6 +170,10 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
 
   logic [LANES-1:0][3:0] tap_level;
   logic [LANES-1:0]      tap_present;
+`ifdef TFO_GRADE_FAST
+  logic [1:0][LANES-1:0][3:0] lane_level;
+  logic [1:0][LANES-1:0]      lane_present;
+`endif
 
   tfo_chip_delay #(
     .LANES (LANES)
@@ -173,7 +186,17 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
     .chip_present (chip_valid_q),
     .tap_level    (tap_level),
     .tap_present  (tap_present)
+`ifdef TFO_GRADE_FAST
+    ,
+    .tap_level_copy   (lane_level[1]),
+    .tap_present_copy (lane_present[1])
+`endif
   );
+
+`ifdef TFO_GRADE_FAST
+  assign lane_level[0]   = tap_level;
+  assign lane_present[0] = tap_present;
+`endif
 
   // =================================================================
   // Lanes, result i = k x LANES + d
@@ -195,8 +218,13 @@ module tfo_tile #(parameter int LANES = tfo_pkg::LANES) (
         .rotated_q    (rotated_q[k]),
         .tripled_i    (tripled_i[k]),
         .tripled_q    (tripled_q[k]),
+`ifdef TFO_GRADE_FAST
+        .level        (lane_level[k][d]),
+        .chip_present (lane_present[k][d]),
+`else
         .level        (tap_level[d]),
         .chip_present (tap_present[d]),
+`endif
         .snapshot_i   (snapshot_i[k*LANES+d]),
         .snapshot_q   (snapshot_q[k*LANES+d])
       );

@@ -27,6 +27,9 @@ module tfo_tile_ctrl #(
   output logic [15:0]             f0_next,
   output logic [15:0]             fs_next,
   output logic [1:0]              code_next,
+`ifdef TFO_GRADE_FAST
+  output logic [1:0][15:0]        fs_scaled,
+`endif
 
   // Sample pipeline, stage 0 is the input register
   output logic [5:0]              stage_valid,
@@ -73,6 +76,19 @@ module tfo_tile_ctrl #(
     end
   end
 
+`ifdef TFO_GRADE_FAST
+  // Frequency step times each rotator's index 2t + k, formed as the word
+  // arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fs_scaled <= '0;
+    end else if (param_valid && param_sel == 2'd1) begin
+      fs_scaled[0] <= 16'({tile_id, 1'b0}) * param_data;
+      fs_scaled[1] <= 16'({tile_id, 1'b1}) * param_data;
+    end
+  end
+`endif
+
   // A word that arrives with bc_first still belongs to that pass
   assign f0_next   = (param_valid && param_sel == 2'd0) ? param_data : f0_shadow;
   assign fs_next   = (param_valid && param_sel == 2'd1) ? param_data : fs_shadow;
@@ -117,8 +133,14 @@ module tfo_tile_ctrl #(
 
   assign stage_valid = {valid_pipe, sample_valid};
   assign stage_first = {first_pipe[2:1], start};
+`ifdef TFO_GRADE_FAST
+  // Each lane registers its own copy of these two
+  assign lane_first  = first_pipe[4];
+  assign lane_last   = last_pipe[4];
+`else
   assign lane_first  = first_pipe[5];
   assign lane_last   = last_pipe[5];
+`endif
 
   // Ranking steps
   // Bit j of the step register is set j cycles after the snapshots were
@@ -139,10 +161,19 @@ module tfo_tile_ctrl #(
     end
   end
 
+`ifdef TFO_GRADE_FAST
+  // The fast grade selects group g at step g, squares it at g + 1, sums
+  // at g + 2, and writes it and takes its best at g + 3 in one step.
+  assign square_select = rank_step[GROUPS-1:0];
+  assign sum_load      = |rank_step[GROUPS+1:2];
+  assign rank_select   = rank_step[GROUPS+2:3];
+  assign rank_merge    = 1'b0;
+`else
   assign square_select = rank_step[GROUPS-1:0];
   assign sum_load      = |rank_step[GROUPS:1];
   assign rank_select   = rank_step[GROUPS+1:2];
   assign rank_merge    = |rank_step[GROUPS+2:3];
+`endif
   assign rank_update   = |rank_step[GROUPS+3:4];
   assign rank_restart  = rank_step[4];
   assign peak_strobe   = rank_step[RANK_STEPS];

@@ -93,7 +93,17 @@ module tfo_result_tx
   // Packet sequence
   // ===================================================================
 
+`ifdef TFO_GRADE_FAST
+  // The fast grade takes each word into a skid register while the output
+  // is stalled, so that m_axis_tready drives only the output registers
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+
+  assign output_free  = ~skid_valid;
+`else
   assign output_free  = ~m_axis_tvalid | m_axis_tready;
+`endif
   assign coarse_count = slot_word[slot][1][13:10];
   assign surface_last = 8'(coarse_count * SURF_WORDS - 1);
   assign surface_data = surface_read_data[slot];
@@ -182,6 +192,63 @@ module tfo_result_tx
   // Output register
   // ===================================================================
 
+`ifdef TFO_GRADE_FAST
+  logic        word_valid;
+  logic        word_last;
+  logic [63:0] word_data;
+  logic        output_drain;
+
+  always_comb begin
+    word_valid = 1'b1;
+    word_last  = 1'b0;
+    word_data  = '0;
+    case (state)
+      ESTIMATE: begin
+        word_last = estimate_word == 3'd4;
+        word_data = estimate_data;
+      end
+      DUMP_HEADER: begin
+        word_data = {DUMP_TYPE, slot_word[slot][1][23:10], 42'd0};
+      end
+      DUMP_LOW: begin
+        word_data = surface_data[63:0];
+      end
+      DUMP_HIGH: begin
+        word_last = surface_word == surface_last;
+        word_data = surface_data[127:64];
+      end
+      default: begin
+        word_valid = 1'b0;
+      end
+    endcase
+  end
+
+  assign output_drain = ~m_axis_tvalid | m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      m_axis_tdata  <= '0;
+      skid_valid    <= 1'b0;
+    end else if (output_drain) begin
+      m_axis_tvalid <= skid_valid | word_valid;
+      m_axis_tlast  <= skid_valid ? skid_last : word_last;
+      m_axis_tdata  <= skid_valid ? skid_data : (word_valid ? word_data : 64'd0);
+      skid_valid    <= 1'b0;
+    end else if (!skid_valid && word_valid) begin
+      skid_valid    <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_last <= word_last;
+      skid_data <= word_data;
+    end
+  end
+
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
@@ -217,6 +284,8 @@ module tfo_result_tx
       endcase
     end
   end
+
+`endif
 
   // ===================================================================
   // Status

@@ -165,12 +165,49 @@ module tfo_spine_stage
   // Local pair, compared in the cycle that its later peak arrives. Tile
   // outputs are zero while not valid and a held peak is zero while not
   // held, so an OR forms each operand and no valid lies on the path.
+`ifdef TFO_GRADE_FAST
+  // The fast grade registers the tiles' peaks as they arrive, which takes
+  // the wire from each tile off the compare. Zero while not valid, as the
+  // tiles send them.
+  logic             upper_peak_valid_q;
+  logic             lower_peak_valid_q;
+  logic [MAG_W-1:0] upper_peak_mag_q;
+  logic [HYP_W-1:0] upper_peak_hyp_q;
+  logic [MAG_W-1:0] lower_peak_mag_q;
+  logic [HYP_W-1:0] lower_peak_hyp_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_out_n) begin
+      upper_peak_valid_q <= 1'b0;
+      lower_peak_valid_q <= 1'b0;
+      upper_peak_mag_q   <= '0;
+      upper_peak_hyp_q   <= '0;
+      lower_peak_mag_q   <= '0;
+      lower_peak_hyp_q   <= '0;
+    end else begin
+      upper_peak_valid_q <= upper_peak_valid;
+      lower_peak_valid_q <= lower_peak_valid;
+      upper_peak_mag_q   <= upper_peak_mag;
+      upper_peak_hyp_q   <= upper_peak_hyp;
+      lower_peak_mag_q   <= lower_peak_mag;
+      lower_peak_hyp_q   <= lower_peak_hyp;
+    end
+  end
+
+  assign upper_present = upper_peak_valid_q | upper_held;
+  assign lower_present = lower_peak_valid_q | lower_held;
+  assign upper_mag     = upper_peak_mag_q | upper_held_mag;
+  assign upper_hyp     = upper_peak_hyp_q | upper_held_hyp;
+  assign lower_mag     = lower_peak_mag_q | lower_held_mag;
+  assign lower_hyp     = lower_peak_hyp_q | lower_held_hyp;
+`else
   assign upper_present = upper_peak_valid | upper_held;
   assign lower_present = lower_peak_valid | lower_held;
   assign upper_mag     = upper_peak_mag | upper_held_mag;
   assign upper_hyp     = upper_peak_hyp | upper_held_hyp;
   assign lower_mag     = lower_peak_mag | lower_held_mag;
   assign lower_hyp     = lower_peak_hyp | lower_held_hyp;
+`endif
   assign pair_fire     = upper_present & lower_present;
 
   // Ties go to the lower h, held by the upper tile and then by this column
