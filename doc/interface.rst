@@ -346,6 +346,11 @@ and no later than its own ``bc_first``, and are applied with
 ``bc_first``. The rotator and lanes of the previous pass are not
 disturbed by them.
 
+In the 1.2 GHz grade the ``fs`` word of a pass must arrive at least one
+cycle before the pass's ``bc_first``, because the tile scales it as it
+arrives (TFO Estimator Specification, section 12.6). The other words
+keep the rule above.
+
 ``rt_peak_valid`` rises once per pass, at most 16 cycles after the pass's
 ``bc_last`` left the tile's input register. ``bc_unload`` asks for the
 results of the last pass. If it stands in the tile's input register in

@@ -704,3 +704,220 @@ floorplan check              tile outline, utilization and pin edge,
                              layers, chains, and at most 25% SLVT cells at
                              each level
 ===========================  ===============================================
+
+12. Speed grade at 1.2 GHz
+==========================
+
+The 1.2 GHz grade runs ``clk`` at 833.3 ps at SS (0.63 V, 100 C). Every
+other target of this specification holds unchanged, and the grade keeps
+the ports, packets and results of the interface specification. Its RTL
+is selected by the define ``TFO_GRADE_FAST``, which only the grade's
+design files set, so release 1.0 elaborates to the same logic as
+before. The grade's configurations are ``tfo_tile_fast`` and
+``tfo_top_fast``.
+
+12.1 Release 1.0 at 833.3 ps
+----------------------------
+
+The final layouts of release 1.0 were timed again at 833.3 ps with the
+sign-off's 5% OCV and 28 ps setup uncertainty, in every mode, at each
+level and flat. The misses are given in the following table. Shift at
+5 ns and every corner but SS pass.
+
+==============  ========  =========  =========  ==========
+Analysis        Mode      WNS (ps)   Endpoints  TNS (ns)
+==============  ========  =========  =========  ==========
+tile            func      -50.9      313        -6.7
+top             func      -58.6      359        -7.1
+top             mbist     -58.6      359        -7.1
+flat            func      -85.8      --         --
+flat            mbist     -80.0      --         --
+==============  ========  =========  =========  ==========
+
+The failing endpoints fall into the classes of the following table,
+with the fix chosen at each cause. Classes T are inside the tile, P at
+the top and F in flat timing. No class needs a cycle of the tile's
+latency, and P1 adds one to the compare chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 8 45
+
+   * - Class
+     - Paths
+     - Ends
+     - Worst (ps)
+     - Fix
+   * - T1
+     - ``u_ctrl.rank_step`` and the snapshots into the squarers (select
+       fan-out and 4:1 mux ahead of the byte products)
+     - 59
+     - -50.9
+     - Register the selected group of snapshots, and find the group's
+       best in one compare step, so that the select cycle is paid back
+       in the ranker.
+   * - T2
+     - Squarer outputs into ``u_magnitude.magnitude`` (three-word sum)
+     - 9
+     - -49.6
+     - Sum the cross and lower products with the squares, so that the
+       last step adds two words.
+   * - T3
+     - ``phase`` into ``cosine``, ``sine`` and itself (subtract, table,
+       negate; phase add)
+     - 13
+     - -49.4
+     - Look up both halves of the quarter wave at once and carry the
+       sign beside the magnitude.
+   * - T4
+     - Samples and table into the four products
+     - 64
+     - -48.3
+     - Fold the sign into the multiply as (~s) x m + m, and synthesize
+       at 833.3 ps, which maps faster adders than the release's chains
+       of full adders.
+   * - T5
+     - Products into ``tripled_*`` (two adds in series)
+     - 15
+     - -45.8
+     - As T4. The product I sin enters negated, so both sums are
+       additions.
+   * - T6
+     - Rotator outputs and chip taps into the lane terms
+     - 87
+     - -44.3
+     - A copy of the chip taps for the lanes of the second frequency
+       halves the taps' fan-out.
+   * - T7
+     - ``param_sel_q`` and ``tile_id_q`` into ``frequency`` (decode,
+       16 x 4 multiply, add)
+     - 7
+     - -30.2
+     - Scale the frequency step by 2t + k when its word arrives (section
+       12.6).
+   * - T8
+     - ``u_ctrl.first_pipe`` into the accumulators and snapshots (fan-out
+       to 14 lanes)
+     - 59
+     - -22.2
+     - Each lane registers its own pass flags from one stage earlier.
+   * - P1
+     - Tile peak into ``u_spine_*.local_*``
+     - 91
+     - -58.6
+     - Register the tiles' peaks in the spine stage.
+   * - P2
+     - Compare chain between the spine stages
+     - 97
+     - -43.8
+     - Synthesize at 833.3 ps. The release mapped the 32-bit compares as
+       chains of about 20 gates.
+   * - P3
+     - ``m_axis_tready`` into ``u_result_tx``
+     - 64
+     - -48.8
+     - A skid register, so that the ready drives only the output
+       registers.
+   * - P4
+     - ``u_refine_ctrl`` figures and running best
+     - 98
+     - -38.5
+     - Synthesize at 833.3 ps, and judge the class again at placement.
+   * - P5
+     - BIST and reference addresses into the SRAMs
+     - 9
+     - -19.5
+     - As P4.
+   * - F1
+     - Flat, inside each tile under the top's pin constants
+       (``param_sel_q`` into ``frequency``, ``first_pipe`` into the
+       accumulators)
+     - --
+     - -85.8
+     - T7 and T8, with the tile flow's timing under each of the top's
+       pin-constant sets kept.
+
+The classes were found by grouping each failing endpoint by the register
+families of its start and end in the sign-off's timing tables. The release's synthesis met 943.4 ps
+with ripple adders and comparators of full-adder chains, which are 450
+to 530 ps of the worst paths, so the grade is synthesized at 833.3 ps
+and its classes are judged again at placement before any further stage
+is added.
+
+12.2 Latency
+------------
+
+The tile keeps its stage count. The sample path of the rotator and the
+lanes is unchanged, and the ranking gains the select cycle of T1 and
+loses the pair step, as the following table shows.
+
+=================================================  =======  =======
+Step                                               Release  Grade
+=================================================  =======  =======
+Rotator (phase, sine table, complex multiply)      4        4
+Lane term and accumulate                           2        2
+Select of a group of snapshots                     --       1
+Squares, sum, write and pair                       3        2
+Merge, best of the pass and peak output register   6        6
+Tile share after the input register                15       15
+=================================================  =======  =======
+
+The tile's peak therefore still leaves within the 16 cycles of section
+5.1 of the interface specification. At the top the peak register of P1
+adds one cycle on the compare chain, so the turnaround of section 2.2
+becomes 30 cycles against the bound of 40, and up to four spine stages
+can still be added for timing. No stage moves the parameters against
+the samples, so the parameters of the next pass still arrive ahead of
+its first sample as section 2.2 says.
+
+12.3 Tile port budgets
+----------------------
+
+The rule of section 5.3 holds at the grade's period. The top takes 60%
+of 833.3 ps, or 500 ps, in each direction, and the tile keeps
+833.3 - 500 - 28 = 305 ps. The top's output path now ends at the peak
+register of P1 next to the pins, which is shorter than the compare node
+it replaces.
+
+=====================================  =========  =========  ==========  ==========
+Ports                                  Input max  Input min  Output max  Output min
+=====================================  =========  =========  ==========  ==========
+``rst_n``, ``tile_id``, ``bc_*``,      500        20         500         0
+``rt_*``, scan (func)
+All data ports (shift, 5 ns)           3000       20         3000        0
+=====================================  =========  =========  ==========  ==========
+
+12.4 Tile outline
+-----------------
+
+The first synthesis of the grade's tile gave 25,308 cells with 3,733
+registers and 3,452 um2, against 23,524 cells and 3,274 um2 for release
+1.0. The rule of section 8.1 (area x 1.07 x 1.075 / 0.58) then gives a
+core of 6,865 um2, which with the margin of four rows is an outline of
+118.8 x 61.02 um at an aspect of 1.95. The first placed and routed tile
+read 57.7% utilization with 27,199 cells. The outline is fixed at the
+grade's RTL freeze.
+
+12.5 Drop budget
+----------------
+
+The split of section 10.2 holds at the grade: 0.6% for the tile, 1.8%
+for the top and 2.4% over both levels at the virus power, which is 3%
+at 1.25 times that power. Dynamic power scales with the clock, so the
+grade's virus power is about 1.13 times the release's at the same
+activity, with about 3% more registers in each tile. Release 1.0's
+frozen design peaked at 0.718% VDD and 0.757% VSS over both levels
+before its IR ECOs, which scales to about 0.85% at the grade and 1.1%
+at 1.25 times its power, well within 3%. The grade's own figures are
+measured on its frozen layouts, and its IR ECOs follow them.
+
+12.6 Parameter words
+--------------------
+
+The grade's tile scales the frequency step by 2t + k in the cycle after
+its word arrives, so the ``fs`` word of a pass must reach the tile's
+input register at least one cycle before the pass's ``bc_first``. The
+top sends ``fs`` in the setup cycle before the first read, which brings
+it to every tile three cycles ahead of the first sample, and ``f0``
+with the first read, two cycles ahead. ``f0`` and the step code may
+still arrive with ``bc_first``, as in release 1.0.
