@@ -10,8 +10,9 @@ Design Review
 The following table lists every fault found in the plan, with its
 failing case, severity, fix and the run or script that covers it. Rows
 R1 to R12 come from the review of the first plan, rows S1 to S5 from
-the review of the revised plan, and rows S6 to S9 from the design as
-built.
+the review of the revised plan, rows S6 to S9 from the design as built,
+and rows G1 to G9 from the review of the 1.2 GHz grade's plan (TFO
+Estimator Specification, section 12).
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,94 @@ built.
      - ``make gate-check`` over the eleven runs, in CI; seven planted
        gate mutants fail it. Mutant 28 stays a survivor of the
        sign-off's draw.
+   * - G1
+     - high
+     - The grade's tile outline of 118.8 x 61.02 um (7,249 um2) exceeds
+       release 1.0's tile goal of 6,880 um2, and eight such tiles widen
+       the top beyond its goal of 116,600 um2, change the bump columns
+       and the column pitch against the bumps.
+     - The grade has goals of its own, fixed at its RTL freeze. Its top
+       floorplan and bump map are derived by the release's rules from
+       the grade's tile, and the grade's IR figures are measured on
+       them.
+     - Floorplan checks of both grade levels; the grade's whole sign-off
+       runs with the goals added at freeze
+   * - G2
+     - high
+     - The scaled frequency step arrives three cycles before
+       ``bc_first``, when the tile's clock gate is shut after any idle
+       time, for example before the first fine pass. A register behind
+       the gate would keep the coarse step.
+     - The scaled step is held in the tile control on the ungated clock
+       (section 12.6).
+     - ``estimate`` and ``sustained`` (coarse and fine steps differ) on
+       the grade's RTL and netlists; ``make gate-check-fast``
+   * - G3
+     - high
+     - At 833.3 ps the release's virus of one coarse and one fine pass
+       runs about 21,800 cycles, over the bound of 20,000, and section
+       12 said nothing of the virus.
+     - The grade's virus case has one coarse pass and no fine pass, and
+       the power window is that pass (section 12.7).
+     - ``workload`` on the grade (``bench_run_cycles``) and the grade's
+       power and IR checks
+   * - G4
+     - medium
+     - The plan left open where ``f0`` and the scaled step are added. A
+       sum taken when ``f0`` arrives, which may be as early as the
+       previous pass's ``bc_first``, would add an old step.
+     - The frequency is summed at ``bc_first`` from the scaled step and
+       ``f0``, bypassed from the port register (section 12.6). The top
+       sends ``fs`` in the setup cycle and ``f0`` with the first read,
+       as in release 1.0, so the turnaround gains no cycle.
+     - ``estimate``, ``sustained`` and ``corners`` on the grade; the
+       grade's bench figure ``bench_turnaround_cycles``
+   * - G5
+     - medium
+     - Flat timing read -85.8 ps in ``func`` where the tile alone read
+       -30.2 ps on the same path, and ``mbist`` at -80.0 ps was not
+       classed.
+     - Both are the pin-constant slowdown of row S7 (the router's timer
+       slows gates whose inputs carry one strapped signal), on the
+       paths of T7 and T8. Their fixes shorten those paths, and the
+       tile flow keeps timing each tile under the top's pin-constant
+       sets with its wider margin.
+     - Flat timing in every mode and corner on the grade's final
+       layouts
+   * - G6
+     - medium
+     - The one-step best of a group chains two 32-bit compares if built
+       as the release's pair and merge, which would not fit 833.3 ps,
+       and splitting it would take the tile to its 16-cycle limit.
+     - Six compares side by side with a one-hot select, ties to the
+       lower index (section 12.2).
+     - Timing of the grade tile at placement and sign-off; ``corners``
+       (a silent window in which every hypothesis ties)
+   * - G7
+     - medium
+     - Classes fixed only by synthesis at 833.3 ps had no fallback, and
+       closing about 50 ps on hundreds of endpoints could push SLVT
+       cells over 25%.
+     - Fallbacks with their cycle costs (section 12.8), and the SLVT
+       share reported at every stage.
+     - Placed timing of both grade levels by class; floorplan check's
+       SLVT count
+   * - G8
+     - medium
+     - The drop estimate checked only the combined figure, and the
+       hot-spot threshold came from release 1.0's frozen design.
+     - Estimates by level (section 12.5), and the grade's threshold set
+       from its own frozen design.
+     - Tile and top IR of the grade's whole runs; combined IR script on
+       the grade's layouts
+   * - G9
+     - low
+     - A skid register whose valid ignores ``m_axis_tready`` would repeat
+       or lose a word, and one held by an added reset stage could break
+       the reset rule of the interface specification, section 6.
+     - The skid fills only when the output holds a word that
+       ``m_axis_tready`` has not taken, it empties before the state
+       machine moves on, and it is cleared by the same reset as the
+       output registers.
+     - ``backpressure``, ``reset_core`` and ``reset_both`` on the grade
+

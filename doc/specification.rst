@@ -714,7 +714,8 @@ the ports, packets and results of the interface specification. Its RTL
 is selected by the define ``TFO_GRADE_FAST``, which only the grade's
 design files set, so release 1.0 elaborates to the same logic as
 before. The grade's configurations are ``tfo_tile_fast`` and
-``tfo_top_fast``.
+``tfo_top_fast``. The die areas of section 8 are release 1.0's goals,
+and the grade's own goals are fixed at its RTL freeze.
 
 12.1 Release 1.0 at 833.3 ps
 ----------------------------
@@ -849,26 +850,31 @@ is added.
 
 The tile keeps its stage count. The sample path of the rotator and the
 lanes is unchanged, and the ranking gains the select cycle of T1 and
-loses the pair step, as the following table shows.
+loses the pair step. Group g of four results is selected at step g,
+squared at g + 1, summed at g + 2, and written with its best taken at
+g + 3. The best of the group is found by six compares side by side,
+each candidate winning when it is larger than every earlier one and no
+later one is larger, so ties keep the lower index as before. The pass's
+best follows at g + 4, as in release 1.0, whose five steps were
+square, sum, write and pair, merge and best. The following table counts
+cycles from the last sample in the input register.
 
-=================================================  =======  =======
-Step                                               Release  Grade
-=================================================  =======  =======
-Rotator (phase, sine table, complex multiply)      4        4
-Lane term and accumulate                           2        2
-Select of a group of snapshots                     --       1
-Squares, sum, write and pair                       3        2
-Merge, best of the pass and peak output register   6        6
-Tile share after the input register                15       15
-=================================================  =======  =======
+===================================================  =======  =======
+Step                                                 Release  Grade
+===================================================  =======  =======
+Rotator and lanes, to the snapshots                  6        6
+Five steps of a group, the groups one cycle apart    8        8
+Peak output register                                 1        1
+Tile share after the input register                  15       15
+===================================================  =======  =======
 
 The tile's peak therefore still leaves within the 16 cycles of section
 5.1 of the interface specification. At the top the peak register of P1
 adds one cycle on the compare chain, so the turnaround of section 2.2
 becomes 30 cycles against the bound of 40, and up to four spine stages
-can still be added for timing. No stage moves the parameters against
-the samples, so the parameters of the next pass still arrive ahead of
-its first sample as section 2.2 says.
+can still be added for timing. The top sends the parameter words in the
+same cycles as in release 1.0, so they still arrive ahead of the next
+pass's first sample as section 2.2 says.
 
 12.3 Tile port budgets
 ----------------------
@@ -903,13 +909,23 @@ grade's RTL freeze.
 
 The split of section 10.2 holds at the grade: 0.6% for the tile, 1.8%
 for the top and 2.4% over both levels at the virus power, which is 3%
-at 1.25 times that power. Dynamic power scales with the clock, so the
-grade's virus power is about 1.13 times the release's at the same
-activity, with about 3% more registers in each tile. Release 1.0's
-frozen design peaked at 0.718% VDD and 0.757% VSS over both levels
-before its IR ECOs, which scales to about 0.85% at the grade and 1.1%
-at 1.25 times its power, well within 3%. The grade's own figures are
-measured on its frozen layouts, and its IR ECOs follow them.
+at 1.25 times that power. Dynamic power scales with the clock, and the
+grade's tile has about 3% more cells, so the tile's virus power is
+about 1.17 times the release's and the top's about 1.13 times. Release
+1.0's frozen design, before its IR ECOs, gives the estimates in the
+following table, each well within its share.
+
+=============  ============================  ============================  =======
+Analysis       Release 1.0 frozen VDD / VSS  Grade estimate VDD / VSS      Limit
+=============  ============================  ============================  =======
+tile           0.305% / 0.330%               0.36% / 0.39%                 0.6%
+top            0.989% / 1.187%               1.12% / 1.34%                 1.8%
+both levels    0.718% / 0.757%               0.84% / 0.89%                 2.4%
+=============  ============================  ============================  =======
+
+The grade's own figures are measured on its frozen layouts. Its hot
+spots are judged at 80% of its own frozen design's worst combined drop
+on each rail, set once as in section 10.2, and its IR ECOs follow.
 
 12.6 Parameter words
 --------------------
@@ -917,7 +933,43 @@ measured on its frozen layouts, and its IR ECOs follow them.
 The grade's tile scales the frequency step by 2t + k in the cycle after
 its word arrives, so the ``fs`` word of a pass must reach the tile's
 input register at least one cycle before the pass's ``bc_first``. The
+scaled step is held in the tile control on the ungated clock, beside
+the shadow registers, because the tile's clock gate is shut while no
+sample flows. The frequency is summed at ``bc_first`` from the scaled
+step and ``f0``, which is taken from the port register when it arrives
+with ``bc_first``. The
 top sends ``fs`` in the setup cycle before the first read, which brings
 it to every tile three cycles ahead of the first sample, and ``f0``
 with the first read, two cycles ahead. ``f0`` and the step code may
 still arrive with ``bc_first``, as in release 1.0.
+
+12.7 Virus run
+--------------
+
+At 833.3 ps the reference and the window take about 15,000 cycles of
+``clk`` to arrive at 122.88 MHz, so the release's virus of one coarse
+and one fine pass runs about 21,800 cycles, over the bound of 20,000.
+The grade's virus case keeps every hypothesis live, the reference
+changing sign every chip and full-scale random samples, with one coarse
+pass and no fine pass, which is as many passes as fit. The power window
+is that pass, from its first read to its last.
+
+12.8 Fallbacks
+--------------
+
+Where a class still misses at placement, its fallback costs cycles as
+the following table shows, within the turnaround's 10 spare cycles.
+
+=======  ==============================================  ==============
+Class    Fallback                                        Cycles
+=======  ==============================================  ==============
+P2       a register on each hop of the compare chain     3
+P4       a register ahead of the running best            1
+P5       a register on the SRAM address, with the read   1
+         data aligned in the reference and BIST paths
+T4, T5   a stage between products and sum in the         1 (tile share
+         rotator, which the tile's 16 cycles allow       16)
+=======  ==============================================  ==============
+
+The SLVT share is reported at every stage and must stay within 25% of
+cells at each level.
