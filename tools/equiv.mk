@@ -21,8 +21,8 @@ space       := $(empty) $(empty)
 .PHONY: equiv
 equiv: $(BLOCK_DIR)/placed.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(LIB_FILES)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	$(PYTHON) flow/lib/drop_ports.py $(BLOCK_DIR)/placed.v $(EQUIV_DIR)/in/net.v --port scan_out
 	cp -r $(BLOCK_DIR)/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \

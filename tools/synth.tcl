@@ -26,7 +26,14 @@ set_keep_registers
 # ---------------------------------------------------------------------
 # Sources and constraints
 # ---------------------------------------------------------------------
-read_rtl -top $top {*}$::env(RTL_FILES)
+# A speed grade selects its RTL by defines (NAME=VALUE), none for release 1.0
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # ---------------------------------------------------------------------

@@ -20,10 +20,13 @@ top_netlist.synth   = $(TOP_SYNTH_NETLIST)
 top_netlist.final   = $(TOP_FINAL_NETLIST)
 
 # Every run is four-state and zero-delay, since the routed netlists carry
-# no delays. A run that hangs is stopped and counts as a failure.
+# no delays. A run that hangs is stopped and counts as a failure. A
+# grade's RTL defines (RTL_DEFINES, set by its block settings) reach
+# every run, the benches included.
 VERIFY_THREADS     ?= 4
 VERIFY_TIMEOUT_S   ?= 1800
-SIM_OPTIONS         = --seed 1 --timescale 1ns/1ps -nospecify --threads $(VERIFY_THREADS)
+SIM_OPTIONS         = --seed 1 --timescale 1ns/1ps -nospecify --threads $(VERIFY_THREADS) \
+                      $(addprefix -D ,$(RTL_DEFINES))
 sim_run             = $(if $(CPUS),taskset -c $(CPUS)) timeout $(VERIFY_TIMEOUT_S) $(SIM) sim
 
 .PHONY: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
@@ -118,3 +121,25 @@ gate-check:
 	done; \
 	if [ $$status -eq 0 ]; then echo "gates: PASS, every run"; fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# 1.2 GHz grade
+# ---------------------------------------------------------------------
+# Each check runs in the make of a grade level, whose settings give the
+# RTL defines, on the grade's own netlists and in a folder of its own.
+FAST_VERIFY = $(MAKE) --no-print-directory VERIFY_DIR=build/verify_fast \
+              TILE_SYNTH_NETLIST=build/tfo_tile_fast/synth.v \
+              TILE_FINAL_NETLIST=build/tfo_tile_fast/final/tfo_tile.v \
+              TOP_SYNTH_NETLIST=build/tfo_top_fast/synth.v \
+              TOP_FINAL_NETLIST=build/tfo_top_fast/final/tfo_top.v
+FAST_GATE_PERIOD_NS ?= 0.8333
+
+.PHONY: scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast gate-check-fast
+scan-sim-tile-fast reset-sim-tile-fast:
+	@$(FAST_VERIFY) BLOCK=tfo_tile_fast $(@:-fast=)
+
+scan-sim-top-fast reset-sim-top-fast:
+	@$(FAST_VERIFY) BLOCK=tfo_top_fast $(@:-fast=)
+
+gate-check-fast:
+	@$(FAST_VERIFY) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) gate-check
