@@ -21,9 +21,13 @@ export SDC_HELPER_DIR ?= /opt/signoff
 # ---------------------------------------------------------------------
 TILE_STAGES = synth floorplan place ci picture cts route gds views clock-slew eco equiv final-picture
 
-.PHONY: $(addsuffix -tile,$(TILE_STAGES))
+.PHONY: $(addsuffix -tile,$(TILE_STAGES)) $(addsuffix -tile-fast,$(TILE_STAGES))
 $(addsuffix -tile,$(TILE_STAGES)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(@:-tile=)
+
+# The 1.2 GHz grade, built in build/tfo_tile_fast
+$(addsuffix -tile-fast,$(TILE_STAGES)):
+	@$(MAKE) --no-print-directory BLOCK=tfo_tile_fast $(@:-tile-fast=)
 
 -include flow/tfo_top/top.mk
 include flow/handoff.mk
@@ -36,6 +40,12 @@ include tools/verify.mk
 ifdef BLOCK
 
 include flow/$(BLOCK)/config.mk
+
+# A grade runs the stage scripts of the release level that its settings
+# include, from SCRIPT_DIR. The settings files read are all hashed.
+SCRIPT_DIR      ?= flow/$(BLOCK)
+BLOCK_SETTINGS  := $(filter flow/%/config.mk,$(MAKEFILE_LIST))
+export RTL_DEFINES
 
 # The views and layout of a block that this level places are built by
 # the block's own make when they are missing (PLACED_BLOCK and
@@ -57,10 +67,10 @@ include tools/equiv.mk
 # The shared scripts that the stage scripts source
 FLOW_LIB    := $(addprefix flow/lib/,setup.tcl pins.tcl scan.tcl report.tcl pin_constants.tcl)
 FLOW_HOOKS  := $(sort $(wildcard tools/hooks/*.tcl))
-# Every layout stage hashes the block's settings file and all of its
+# Every layout stage hashes the block's settings files and all of its
 # scripts, since the scripts source one another, and the views of the
 # blocks that it places (VIEW_INPUTS, set by a level that has any).
-BLOCK_FILES := flow/$(BLOCK)/config.mk $(sort $(wildcard flow/$(BLOCK)/*.tcl)) \
+BLOCK_FILES := $(BLOCK_SETTINGS) $(sort $(wildcard $(SCRIPT_DIR)/*.tcl)) \
                $(SHIFT_SDC_FILE) $(MBIST_SDC_FILE) $(VIEW_INPUTS)
 LAYOUT_VARS := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES DONT_USE_CELLS \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DESIGN_ARGS
@@ -100,7 +110,7 @@ views:     $(VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)_$(corner).lib)
 
 # Synthesis
 $(STAMP_DIR)/synth: $(VIEW_INPUTS) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/$(BLOCK)/config.mk $(VIEW_INPUTS),$(SYNTH_VERSION) $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_DONT_USE SYNTH_EFFORT))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_SETTINGS) $(VIEW_INPUTS),$(SYNTH_VERSION) $(call values,DESIGN_NAME RTL_DEFINES LIB_FILES TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_DONT_USE SYNTH_EFFORT))
 
 $(BLOCK_DIR)/synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(LOG_DIR) $(BLOCK_DIR)/stages
@@ -112,7 +122,7 @@ $(STAMP_DIR)/floorplan: $(BLOCK_DIR)/synth.v FORCE
 
 $(BLOCK_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(LOG_DIR)
-	$(call timed,floorplan) $(PNR_RUN) flow/$(BLOCK)/floorplan.tcl $(call logged,floorplan)
+	$(call timed,floorplan) $(PNR_RUN) $(SCRIPT_DIR)/floorplan.tcl $(call logged,floorplan)
 
 # Placement, scan stitching and design repair
 $(STAMP_DIR)/place: $(BLOCK_DIR)/floorplan.odb FORCE
@@ -120,7 +130,7 @@ $(STAMP_DIR)/place: $(BLOCK_DIR)/floorplan.odb FORCE
 
 $(BLOCK_DIR)/placed.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
-	$(call timed,place) $(PNR_RUN) flow/$(BLOCK)/place.tcl $(call logged,place)
+	$(call timed,place) $(PNR_RUN) $(SCRIPT_DIR)/place.tcl $(call logged,place)
 	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/place_summary.txt || true
 
 # Clock tree, repair at the slow and fast corners, legal placement
@@ -129,7 +139,7 @@ $(STAMP_DIR)/cts: $(BLOCK_DIR)/placed.odb FORCE
 
 $(BLOCK_DIR)/cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
-	$(call timed,cts) $(PNR_RUN) flow/$(BLOCK)/cts.tcl $(call logged,cts)
+	$(call timed,cts) $(PNR_RUN) $(SCRIPT_DIR)/cts.tcl $(call logged,cts)
 	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/cts_summary.txt || true
 
 # Global and detailed routing, fill and the final netlist
@@ -138,7 +148,7 @@ $(STAMP_DIR)/route: $(BLOCK_DIR)/cts.odb FORCE
 
 $(FINAL).odb: $(STAMP_DIR)/route
 	@mkdir -p $(LOG_DIR) $(@D)
-	$(call timed,route) $(PNR_ROUTE_RUN) flow/$(BLOCK)/route.tcl $(call logged,route)
+	$(call timed,route) $(PNR_ROUTE_RUN) $(SCRIPT_DIR)/route.tcl $(call logged,route)
 	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/final_summary.txt || true
 
 # GDS from the final DEF and the kit's cell layouts
@@ -147,13 +157,13 @@ $(FINAL).gds: $(FINAL).odb flow/lib/gds.py
 	  --lef $(TECH_LEF) $(SC_LEF) --cells $(CELL_GDS) --out $@ $(call logged,gds)
 
 # Abstract and timing views for the level above, each in a session of its own
-$(VIEWS).lef: $(FINAL).odb flow/$(BLOCK)/views.tcl
+$(VIEWS).lef: $(FINAL).odb $(SCRIPT_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call timed,views_lef) env VIEW=lef $(PNR_RUN) flow/$(BLOCK)/views.tcl $(call logged,views_lef)
+	$(call timed,views_lef) env VIEW=lef $(PNR_RUN) $(SCRIPT_DIR)/views.tcl $(call logged,views_lef)
 
-$(VIEWS)_%.lib: $(FINAL).odb flow/$(BLOCK)/views.tcl $(SDC_FILE)
+$(VIEWS)_%.lib: $(FINAL).odb $(SCRIPT_DIR)/views.tcl $(SDC_FILE)
 	@mkdir -p $(@D)
-	$(call timed,views_$*) env VIEW=$* $(PNR_RUN) flow/$(BLOCK)/views.tcl $(call logged,views_$*)
+	$(call timed,views_$*) env VIEW=$* $(PNR_RUN) $(SCRIPT_DIR)/views.tcl $(call logged,views_$*)
 
 # Slew at every pin of the clock tree, each mode at every corner
 clock-slew: $(FINAL).odb
@@ -180,12 +190,12 @@ clock-slew-check:
 # Scripted repair on the routed layout
 eco: $(FINAL).odb
 	@mkdir -p $(LOG_DIR) $(BLOCK_DIR)/eco
-	$(call timed,eco) $(PNR_ROUTE_RUN) flow/$(BLOCK)/eco.tcl $(call logged,eco)
+	$(call timed,eco) $(PNR_ROUTE_RUN) $(SCRIPT_DIR)/eco.tcl $(call logged,eco)
 	@grep -A4 '^Slack,' $(BLOCK_DIR)/reports/eco_summary.txt || true
 
 # Floorplan and scan targets of the placed block; the top has a script of
 # its own, set in its make include
-FLOORPLAN_CHECK ?= $(PYTHON) flow/check_floorplan.py --level $(BLOCK) --def $(BLOCK_DIR)/placed.def
+FLOORPLAN_CHECK ?= $(PYTHON) flow/check_floorplan.py --level $(DESIGN_NAME) --def $(BLOCK_DIR)/placed.def
 
 # Checks held on every landing, in each mode's constraints
 ci: $(BLOCK_DIR)/placed.odb

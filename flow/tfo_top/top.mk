@@ -6,21 +6,34 @@
 TOP_STAGES = synth floorplan place ci cts route clock-slew
 TOP_EXTRAS = picture final-picture bumps check gds flat-timing combined-ir
 
-.PHONY: $(addsuffix -top,$(TOP_STAGES) $(TOP_EXTRAS))
+# Each grade of the top has a make of its own. Outside them (the tile's
+# ECO stages) the analyses of both levels read the release's runs.
+TOP_BLOCKS = tfo_top tfo_top_fast
+TOP_LEVEL  = $(or $(filter $(TOP_BLOCKS),$(BLOCK)),tfo_top)
+TILE_LEVEL = $(if $(filter $(TOP_BLOCKS),$(BLOCK)),$(PLACED_BLOCK),tfo_tile)
+
+.PHONY: $(addsuffix -top,$(TOP_STAGES) $(TOP_EXTRAS)) $(addsuffix -top-fast,$(TOP_STAGES) $(TOP_EXTRAS) views)
 $(addsuffix -top,$(TOP_STAGES)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_top $(@:-top=)
 
 $(addsuffix -top,$(TOP_EXTRAS)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_top top-$(@:-top=)
 
+# The 1.2 GHz grade, built in build/tfo_top_fast on the grade's tile
+$(addsuffix -top-fast,$(TOP_STAGES) views):
+	@$(MAKE) --no-print-directory BLOCK=tfo_top_fast $(@:-top-fast=)
+
+$(addsuffix -top-fast,$(TOP_EXTRAS)):
+	@$(MAKE) --no-print-directory BLOCK=tfo_top_fast top-$(@:-top-fast=)
+
 # ---------------------------------------------------------------------
 # Picture, bumps, floorplan check and GDS
 # ---------------------------------------------------------------------
 # These rules run inside the block's own make, where config.mk has set
 # the views and the results folder.
-ifeq ($(BLOCK),tfo_top)
+ifneq ($(filter $(TOP_BLOCKS),$(BLOCK)),)
 
-TOP_DIR := build/tfo_top
+TOP_DIR := build/$(BLOCK)
 
 # The block make's landing checks take the top's own floorplan script
 FLOORPLAN_CHECK = $(PICTURE) -no_init -no_splash -exit -python flow/tfo_top/check_top_floorplan.py \
@@ -35,9 +48,12 @@ top-final-picture: $(TOP_DIR)/final/tfo_top.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(PICTURE) -no_init -no_splash -exit flow/tfo_top/picture.tcl \
 	  > $(TOP_DIR)/logs/top_final_picture.log 2>&1
 
+# The make target named in the written file
+BUMPS_TARGET ?= bumps-top
+
 top-bumps: $(TOP_DIR)/floorplan.odb
 	$(PICTURE) -no_init -no_splash -exit -python flow/tfo_top/bumps.py --def $(TOP_DIR)/floorplan.def \
-	  --toml signoff/tfo_top.bumps.toml --picture $(TOP_DIR)/bumps.png \
+	  --toml signoff/$(BLOCK).bumps.toml --picture $(TOP_DIR)/bumps.png --target $(BUMPS_TARGET) \
 	  > $(TOP_DIR)/logs/top_bumps.log 2>&1
 
 top-check: $(TOP_DIR)/placed.odb
@@ -68,8 +84,8 @@ endif
 # runs exported, each mode at each corner in a session of its own.
 SIGNOFF_OUT  ?= build/signoff
 # The whole runs read, by default the frozen designs' configurations
-TOP_RUN      ?= $(SIGNOFF_OUT)/tfo_top
-TILE_RUN     ?= $(SIGNOFF_OUT)/tfo_tile
+TOP_RUN      ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)
+TILE_RUN     ?= $(SIGNOFF_OUT)/$(TILE_LEVEL)
 FLAT_MODES    = func:$(SDC_FILE) shift:$(SHIFT_SDC_FILE) mbist:$(MBIST_SDC_FILE)
 FLAT_CORNERS  = SS TT FF
 
@@ -98,7 +114,7 @@ top-flat-timing:
 # over the power-virus window, and each net is solved from the bumps in
 # a session of its own, both side by side.
 IR_OUT        ?= $(TOP_DIR)/combined_ir
-IR_BUMPS      ?= signoff/tfo_top.bumps.toml
+IR_BUMPS      ?= signoff/$(TOP_LEVEL).bumps.toml
 IR_VOLTS       = 0.7
 IR_LIMIT       = 2.4
 IR_RC_FILE     = $(PLATFORM_DIR)/setRC.tcl
@@ -109,7 +125,7 @@ top-combined-ir:
 	  --block-def $(TILE_RUN)/layout/final.def --block tfo_tile \
 	  --top-power $(TOP_RUN)/power/instances.tsv \
 	  --block-power $(TILE_RUN)/power/instances.tsv \
-	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(IR_OUT)
+	  --limits signoff/$(TOP_LEVEL).limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(IR_OUT)
 	@status=0; \
 	for net in VDD VSS; do \
 	  $(PYTHON) flow/lib/ir_report.py sources --toml $(IR_BUMPS) --net $$net \
@@ -162,7 +178,7 @@ define combined_ir_run
 	  --block-def $(2) --block tfo_tile --power-scale $(3) \
 	  --top-power $(TOP_RUN)/power/instances.tsv \
 	  --block-power $(TILE_RUN)/power/instances.tsv \
-	  --limits signoff/tfo_top.limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(1)
+	  --limits signoff/$(TOP_LEVEL).limits.toml --lef $(filter-out %/tfo_tile.lef,$(SC_LEF)) --out $(1)
 	@status=0; \
 	for net in VDD VSS; do \
 	  $(PYTHON) flow/lib/ir_report.py sources --toml $(IR_BUMPS) --net $$net \
