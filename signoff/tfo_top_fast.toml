@@ -1,0 +1,117 @@
+# =====================================================================
+# tfo_top_fast.toml
+# Sign-off configuration of the top level, 1.2 GHz grade
+# =====================================================================
+
+include = ["signoff/tfo_top_fast.limits.toml", "signoff/tfo_top_fast.bumps.toml"]
+design  = "designs/tfo_top_fast.json"
+patience = 4
+
+# ---------------------------------------------------------------------
+# Built views
+# ---------------------------------------------------------------------
+[files]
+synth = "build/tfo_top_fast/synth.v"
+def   = "build/tfo_top_fast/final/tfo_top.def"
+gds   = "build/tfo_top_fast/final/tfo_top.gds"
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/sram/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "tfo_tile"
+lef  = "build/tfo_tile_fast/views/tfo_tile.lef"
+gds  = "build/tfo_tile_fast/final/tfo_tile.gds"
+lib  = { slow = "build/tfo_tile_fast/views/tfo_tile_ss.lib", typical = "build/tfo_tile_fast/views/tfo_tile_tt.lib", fast = "build/tfo_tile_fast/views/tfo_tile_ff.lib" }
+
+# ---------------------------------------------------------------------
+# Scan and BIST port budgets
+# ---------------------------------------------------------------------
+# The AXI ports take their budgets from the locked limits above; every
+# other port is held to 40% of its clock's period.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "mbist", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tfo_top_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tfo_top_fast.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tfo_top_fast.mbist.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset_sync.stage1"]
+reason = "asynchronous reset port, synchronized in the clk domain by tfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axis_aresetn"]
+to     = ["u_ingress_reset_sync.stage1"]
+reason = "asynchronous reset port, synchronized in the s_axis_aclk domain by tfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ingress_fifo.read_ack", "u_ingress_fifo.read_reset_active", "u_ingress_fifo.write_reset_active"]
+reason = "reset handshake of the ingress FIFO, each level taken into the other domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_start"]
+to     = ["u_mbist.u_start_sync.stage1"]
+reason = "asynchronous BIST start, synchronized in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray"]
+reason = "Gray-coded pointers of the ingress FIFO, one bit changing per transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+reason = "scan inputs carry data only in mode shift, where scan_en selects them; in func and mbist the tiles' scan flops take their functional inputs"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_tile_*.rt_peak_hyp", "u_tile_*.rt_res_hyp"]
+reason = "bit 3 of a tile's hypothesis is a tie to 0 while LANES is 8 or less, so it has no clock"
