@@ -4,15 +4,23 @@
 # =====================================================================
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 4
 CI_DIR       := build/ci
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 # The block makes have a ci target of their own
 ifndef BLOCK
 
-.PHONY: ci ci-gates ci-model ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
+# Release 1.0 and the 1.2 GHz grade are checked side by side (make -j).
+# Within a level the steps that share a build folder follow one another.
+CI_RELEASE = ci-model ci-gates ci-function-top ci-function-tile ci-flow-tile ci-flow-top \
+             ci-equiv-tile ci-early-tile ci-early-top
+CI_FAST    = ci-function-top-fast ci-function-tile-fast ci-flow-tile-fast ci-flow-top-fast \
+             ci-equiv-tile-fast ci-early-tile-fast ci-early-top-fast
 
-ci: ci-model ci-gates ci-function-top ci-function-tile ci-flow-tile ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
+.PHONY: ci $(CI_RELEASE) $(CI_FAST) ci-views-tile ci-views-tile-fast
+
+ci: $(CI_RELEASE) $(CI_FAST)
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------
@@ -28,13 +36,23 @@ ci-gates:
 	$(MAKE) --no-print-directory gate-check
 
 # ---------------------------------------------------------------------
-# Lock, design rules, bench and mutants of both levels
+# Lock, design rules, bench, coverage and mutants of every level
 # ---------------------------------------------------------------------
+# The grade's configurations read designs/tfo_tile_fast.json and
+# designs/tfo_top_fast.json, and fail while those are missing.
+CI_FUNCTION = $(SIGNOFF) run signoff/$(1).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_$(2)
+
 ci-function-top:
-	$(SIGNOFF) run signoff/tfo_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_top
+	$(call CI_FUNCTION,tfo_top,top)
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/tfo_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_tile
+	$(call CI_FUNCTION,tfo_tile,tile)
+
+ci-function-top-fast:
+	$(call CI_FUNCTION,tfo_top_fast,top_fast)
+
+ci-function-tile-fast:
+	$(call CI_FUNCTION,tfo_tile_fast,tile_fast)
 
 # ---------------------------------------------------------------------
 # Tile flow to placement, with its landing checks
@@ -42,13 +60,32 @@ ci-function-tile:
 ci-flow-tile:
 	$(MAKE) --no-print-directory ci-tile
 
+ci-flow-tile-fast:
+	$(MAKE) --no-print-directory ci-tile-fast
+
+# The tile's views for the top, built before any other step reads the
+# tile's folder
+ci-views-tile: ci-flow-tile
+	$(MAKE) --no-print-directory views-tile
+
+ci-views-tile-fast: ci-flow-tile-fast
+	$(MAKE) --no-print-directory views-tile-fast
+
+ci-equiv-tile: ci-views-tile
+	$(MAKE) --no-print-directory equiv-tile
+
+ci-equiv-tile-fast: ci-views-tile-fast
+	$(MAKE) --no-print-directory equiv-tile-fast
+
+# ---------------------------------------------------------------------
 # The top to placement on the tile's views, with its landing checks and
 # its own floorplan script
-ci-flow-top: ci-flow-tile
-	$(MAKE) --no-print-directory views-tile ci-top
+# ---------------------------------------------------------------------
+ci-flow-top: ci-views-tile
+	$(MAKE) --no-print-directory ci-top
 
-ci-equiv-tile: ci-flow-tile
-	$(MAKE) --no-print-directory equiv-tile
+ci-flow-top-fast: ci-views-tile-fast
+	$(MAKE) --no-print-directory ci-top-fast
 
 # ---------------------------------------------------------------------
 # Constraints and taps before routing
@@ -56,9 +93,17 @@ ci-equiv-tile: ci-flow-tile
 ci-early-tile: ci-flow-tile
 	$(SIGNOFF) run signoff/tfo_tile.toml --early build/tfo_tile/placed.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_tile
 
-ci-early-top: ci-flow-tile
-	$(MAKE) --no-print-directory views-tile synth-top
+ci-early-tile-fast: ci-flow-tile-fast
+	$(SIGNOFF) run signoff/tfo_tile_fast.toml --early build/tfo_tile_fast/placed.def -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/early_tile_fast
+
+# The top's synthesis comes from its flow above
+ci-early-top: ci-flow-top
 	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
+
+ci-early-top-fast: ci-flow-top-fast
+	$(SIGNOFF) run signoff/tfo_top_fast.toml --early build/tfo_top_fast/synth.v -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/early_top_fast
 
 
 # ---------------------------------------------------------------------
