@@ -127,19 +127,19 @@ gate-check:
 # ---------------------------------------------------------------------
 # Each check runs in the make of a grade level, whose settings give the
 # RTL defines, on the grade's own netlists and in a folder of its own.
-FAST_VERIFY = $(MAKE) --no-print-directory VERIFY_DIR=build/verify_fast \
-              TILE_SYNTH_NETLIST=build/tfo_tile_fast/synth.v \
-              TILE_FINAL_NETLIST=build/tfo_tile_fast/final/tfo_tile.v \
-              TOP_SYNTH_NETLIST=build/tfo_top_fast/synth.v \
-              TOP_FINAL_NETLIST=build/tfo_top_fast/final/tfo_top.v
+FAST_VERIFY_VARS = VERIFY_DIR=build/verify_fast \
+                   TILE_SYNTH_NETLIST=build/tfo_tile_fast/synth.v \
+                   TILE_FINAL_NETLIST=build/tfo_tile_fast/final/tfo_tile.v \
+                   TOP_SYNTH_NETLIST=build/tfo_top_fast/synth.v \
+                   TOP_FINAL_NETLIST=build/tfo_top_fast/final/tfo_top.v
 FAST_GATE_PERIOD_NS ?= 0.8333
 
 .PHONY: scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast gate-check-fast
 scan-sim-tile-fast reset-sim-tile-fast:
-	@$(FAST_VERIFY) BLOCK=tfo_tile_fast $(@:-fast=)
+	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_tile_fast $(@:-fast=)
 
 scan-sim-top-fast reset-sim-top-fast:
-	@$(FAST_VERIFY) BLOCK=tfo_top_fast $(@:-fast=)
+	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast $(@:-fast=)
 
 gate-check-fast:
-	@$(FAST_VERIFY) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) gate-check
+	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) gate-check
