@@ -13,29 +13,34 @@ from the flow's own reports (``build/LEVEL/reports/*_summary.txt``).
 Figures of a sign-off run are marked as such. A dash means that the
 stage did not produce the figure.
 
-====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
-Run   Level     Stage reached    WNS      TNS      Hold    Overflow  DRC    Cells     Record
-====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
-1     tile      placement        +17.6    0        --      0         --     27,133    sizing (LANES 8)
-2     tile      placement        +22.7    0        --      --        --     24,898    sizing (LANES 7)
-3     top       placement        -119.3   -2,837   +29.2   --        --     24,015    top_first_placement
-4     top       placement        -63.7    -144.8   --      --        --     16,954    top_first_placement
-5     top       placement        +21.4    0        --      --        --     17,703    top_first_placement
-6     tile      routing          +31.8    0        +9.3    0         0      25,474    tile_first_route
-7     top       routing          +46.0    0        +10.6   --        --     27,905    top_first_route
-8     top       routing          +56.8    0        +10.2   0         0      24,566    top_first_route
-9     tile      routing          +34.0    0        +9.3    0         0      25,574    second_pass
-10    top       routing          +43.8    0        +9.7    0         0      25,955    second_pass
-11    tile      routing          +46.5    0        +9.9    0         0      25,743    closure
-12    top       routing          +41.5    0        +8.5    0         0      25,438    closure
-13    tile      ECO, straps      +46.4    0        +9.9    0         0      25,743    eco_tile_straps
-14    tile      ECO, clocks      +47.5    0        +9.0    0         0      25,743    eco_clock_spread
-15    top       ECO, straps      +38.6    0        +8.5    0         0      25,438    eco_top_straps
-16    tile      clean, all ECOs  +47.5    0        +9.0    0         0      25,743    release_1_0
-17    top       clean, all ECOs  +38.6    0        +8.5    0         0      25,438    release_1_0
-====  ========  ===============  =======  =======  ======  ========  =====  ========  ====================
+====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
+Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC    Cells     Record
+====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
+1     tile      placement             +17.6    0        --      0         --     27,133    sizing (LANES 8)
+2     tile      placement             +22.7    0        --      --        --     24,898    sizing (LANES 7)
+3     top       placement             -119.3   -2,837   +29.2   --        --     24,015    top_first_placement
+4     top       placement             -63.7    -144.8   --      --        --     16,954    top_first_placement
+5     top       placement             +21.4    0        --      --        --     17,703    top_first_placement
+6     tile      routing               +31.8    0        +9.3    0         0      25,474    tile_first_route
+7     top       routing               +46.0    0        +10.6   --        --     27,905    top_first_route
+8     top       routing               +56.8    0        +10.2   0         0      24,566    top_first_route
+9     tile      routing               +34.0    0        +9.3    0         0      25,574    second_pass
+10    top       routing               +43.8    0        +9.7    0         0      25,955    second_pass
+11    tile      routing               +46.5    0        +9.9    0         0      25,743    closure
+12    top       routing               +41.5    0        +8.5    0         0      25,438    closure
+13    tile      ECO, straps           +46.4    0        +9.9    0         0      25,743    eco_tile_straps
+14    tile      ECO, clocks           +47.5    0        +9.0    0         0      25,743    eco_clock_spread
+15    top       ECO, straps           +38.6    0        +8.5    0         0      25,438    eco_top_straps
+16    tile      clean, all ECOs       +47.5    0        +9.0    0         0      25,743    release_1_0
+17    top       clean, all ECOs       +38.6    0        +8.5    0         0      25,438    release_1_0
+18    tile      routing, 1.2 GHz      +45.0    0        +9.9    0         0      27,337    grade_flow
+19    top       placement, 1.2 GHz    +27.5    0        +30.6   --        --     19,967    grade_flow
+====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 16 and 17 are
+Cell counts of the top leave out the eight tiles. Runs 18 and 19 are
+the 1.2 GHz grade's tile and its top on the grade tile's views, built
+from release 1.0's RTL at 833.3 ps before the grade's own RTL existed
+(``grade_flow``). Runs 16 and 17 are
 the clean ``make signoff`` of release 1.0, from a fresh clone of
 ``ded89c1`` with an empty build folder: both frozen levels and the
 three ECO stages rebuilt from committed files, with netlists, DEFs and
