@@ -133,6 +133,8 @@ FAST_VERIFY_VARS = VERIFY_DIR=build/verify_fast \
                    TOP_SYNTH_NETLIST=build/tfo_top_fast/synth.v \
                    TOP_FINAL_NETLIST=build/tfo_top_fast/final/tfo_top.v
 FAST_GATE_PERIOD_NS ?= 0.8333
+# The grade's virus case, as its design files give it
+FAST_GATE_RUNS      ?= $(filter-out workload,$(GATE_RUNS)) workload,+cases=tests/cases_fast
 
 .PHONY: scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast gate-check-fast
 scan-sim-tile-fast reset-sim-tile-fast:
@@ -142,4 +144,5 @@ scan-sim-top-fast reset-sim-top-fast:
 	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast $(@:-fast=)
 
 gate-check-fast:
-	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) gate-check
+	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) \
+	  GATE_RUNS="$(FAST_GATE_RUNS)" gate-check
