@@ -113,11 +113,14 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # Asynchronous inputs
 # ---------------------------------------------------------------------
 # Each input delay only names the domain whose synchronizer takes the
-# input, so that the bound below has a clock to report against.
+# input, so that the bound below has a clock to report against. It has
+# no reference pin, because the bound is on the wire alone, and a
+# reference pin would start it at that register's clock arrival, 720 ps
+# into the period at this grade.
 set clk_async_inputs  [get_ports {rst_n mbist_start}]
 set aclk_async_inputs [get_ports s_axis_aresetn]
-set_input_delay {*}[at_mean_arrival clk]         0 $clk_async_inputs
-set_input_delay {*}[at_mean_arrival s_axis_aclk] 0 $aclk_async_inputs
+set_input_delay -clock clk         0 $clk_async_inputs
+set_input_delay -clock s_axis_aclk 0 $aclk_async_inputs
 
 # rst_n, s_axis_aresetn and mbist_start enter two-stage synchronizers and
 # have no timing relation to either clock. Their wires to the first stage

@@ -86,11 +86,13 @@ set_output_delay {*}$outside -min 0           $clk_outputs
 # Asynchronous inputs
 # ---------------------------------------------------------------------
 # The input delay only names the clock that the bound below reports
-# against.
+# against. It has no reference pin, because the bound is on the wire
+# alone, and a reference pin would start it at that register's clock
+# arrival, 720 ps into the period at this grade.
 set clk_async_inputs  [get_ports {rst_n mbist_en mbist_start}]
 set aclk_async_inputs [get_ports s_axis_aresetn]
-set_input_delay {*}$outside 0 $clk_async_inputs
-set_input_delay {*}[at_mean_arrival s_axis_aclk] 0 $aclk_async_inputs
+set_input_delay -clock clk         0 $clk_async_inputs
+set_input_delay -clock s_axis_aclk 0 $aclk_async_inputs
 
 # The resets, mbist_en and mbist_start enter two-stage synchronizers and
 # have no timing relation to either clock, in shift as in the other modes.

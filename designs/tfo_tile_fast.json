@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/tfo_tile/setup.tcl",
     "sdc": [
-      "constraints/tfo_tile.func.sdc"
+      "constraints/tfo_tile_fast.func.sdc"
     ]
   },
   "goal": {

@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/tfo_top/setup.tcl",
     "sdc": [
-      "constraints/tfo_top.func.sdc"
+      "constraints/tfo_top_fast.func.sdc"
     ]
   },
   "goal": {
