@@ -15,8 +15,8 @@ ifndef BLOCK
 # Within a level the steps that share a build folder follow one another.
 CI_RELEASE = ci-model ci-gates ci-function-top ci-function-tile ci-flow-tile ci-flow-top \
              ci-equiv-tile ci-early-tile ci-early-top
-CI_FAST    = ci-function-top-fast ci-function-tile-fast ci-flow-tile-fast ci-flow-top-fast \
-             ci-equiv-tile-fast ci-early-tile-fast ci-early-top-fast
+CI_FAST    = ci-gates-fast ci-function-top-fast ci-function-tile-fast ci-flow-tile-fast \
+             ci-flow-top-fast ci-equiv-tile-fast ci-early-tile-fast ci-early-top-fast
 
 .PHONY: ci $(CI_RELEASE) $(CI_FAST) ci-views-tile ci-views-tile-fast
 
@@ -35,11 +35,12 @@ ci-model:
 ci-gates:
 	$(MAKE) --no-print-directory gate-check
 
+ci-gates-fast:
+	$(MAKE) --no-print-directory gate-check-fast
+
 # ---------------------------------------------------------------------
 # Lock, design rules, bench, coverage and mutants of every level
 # ---------------------------------------------------------------------
-# The grade's configurations read designs/tfo_tile_fast.json and
-# designs/tfo_top_fast.json, and fail while those are missing.
 CI_FUNCTION = $(SIGNOFF) run signoff/$(1).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_$(2)
 
 ci-function-top:
