@@ -17,6 +17,24 @@ tfo_tile,setup_slack_ns,0.059169
 tfo_tile,synth_cells,23524
 tfo_tile,timed_endpoints,14684
 tfo_tile,wire_length_um,118205
+tfo_tile_fast,bench_pass_cycles,2048
+tfo_tile_fast,bench_run_cycles,19845
+tfo_tile_fast,bench_turnaround_cycles,0
+tfo_tile_fast,bench_virus_end_ns,16423.1
+tfo_tile_fast,bench_virus_start_ns,14717.4
+tfo_tile_fast,bench_window_cycles,2055
+tfo_tile_fast,cell_area_um2,3939.03
+tfo_tile_fast,core_area_um2,6865.43
+tfo_tile_fast,die_area_um2,7249.18
+tfo_tile_fast,excepted_endpoints,0
+tfo_tile_fast,exceptions,2
+tfo_tile_fast,hold_slack_ns,0.009612
+tfo_tile_fast,period_ns,0.8333
+tfo_tile_fast,power_mw,18.2905
+tfo_tile_fast,setup_slack_ns,0.058829
+tfo_tile_fast,synth_cells,25308
+tfo_tile_fast,timed_endpoints,15128
+tfo_tile_fast,wire_length_um,119231
 tfo_tile_ir,bench_pass_cycles,2048
 tfo_tile_ir,bench_run_cycles,19744
 tfo_tile_ir,bench_turnaround_cycles,28
