@@ -3,12 +3,12 @@
 .. First placed and routed layouts of the 1.2 GHz grade
 .. =====================================================================
 
-=====================================================
-First Placement of the 1.2 GHz Grade (Runs G1 to G4)
-=====================================================
+====================================================
+First Placement of the 1.2 GHz Grade (Runs 20 to 22)
+====================================================
 
-1. A pipeline with more stages (run G1, failed)
-===============================================
+1. A pipeline with more stages (failed)
+=======================================
 
 The first grade RTL added stages where each class of the re-timing
 missed: a parameter stage and a split multiply in the rotator, an
@@ -26,7 +26,7 @@ to close at most one cycle above release 1.0 inside the tile, and the
 classes were fixed at their causes without stages (TFO Estimator
 Specification, sections 12.1 and 12.2).
 
-2. The grade's RTL at placement (runs G2 and G3)
+2. The grade's RTL at placement (runs 20 and 21)
 ================================================
 
 The second RTL keeps the tile's stage count and latency. Synthesized at
@@ -38,13 +38,13 @@ uncertainty, from each stage's summary report.
 =====  =====  ==================  =======  =====  =======  ========  ======
 Run    Level  Stage               WNS ps   TNS    Hold ps  Cells     SLVT
 =====  =====  ==================  =======  =====  =======  ========  ======
-G2     tile   placement           +26.9    0      +27.1    26,585    9.8%
-G2     tile   clock tree          +38.2    0      +10.0    --        --
-G2     tile   routing             +54.7    0      +9.7     27,199    15.0%
-G3     top    placement           +51.7    0      +25.9    --        --
+20     tile   placement           +26.9    0      +27.1    26,585    9.8%
+20     tile   clock tree          +38.2    0      +10.0    --        --
+20     tile   routing             +54.7    0      +9.7     27,199    15.0%
+21     top    placement           +51.7    0      +25.9    --        --
 =====  =====  ==================  =======  =====  =======  ========  ======
 
-Run G3 placed the grade's top RTL, before its skid register on
+Run 21 placed the grade's top RTL, before its skid register on
 ``m_axis``, on release 1.0's tile views, whose clock-to-output matches
 the grade's within a few ps, to judge the top's classes. Both levels
 are within 5% of 833.3 ps at placement with margin, so detailed routing
@@ -52,11 +52,11 @@ went ahead and no fallback of section 12.8 was needed. The routed tile
 reads 57.7% utilization on a core of 6,865 um2 (outline 118.8 x
 61.02 um).
 
-3. The grade's build (run G4)
+3. The grade's build (run 22)
 =============================
 
 The grade's own build (``make route-tile-fast``, and the top's stages
-on its views) repeated run G2 exactly: placement +26.9 ps, routing
+on its views) repeated run 20 exactly: placement +26.9 ps, routing
 +54.7 ps and +9.7 ps hold, and every one of the tile's sixteen
 pin-constant sets at +54.7 ps setup and +9.7 ps hold. The grade's top
 die is 676.188 x 175.50 um with 56 bumps, against release 1.0's

@@ -3,9 +3,9 @@
 .. Release 1.0 timed at the 1.2 GHz grade's period
 .. =====================================================================
 
-==========================================
-Release 1.0 Re-timed at 833.3 ps (Run G0)
-==========================================
+================================
+Release 1.0 Re-timed at 833.3 ps
+================================
 
 1. What was run
 ===============

@@ -35,9 +35,23 @@ Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC   
 17    top       clean, all ECOs       +38.6    0        +8.5    0         0      25,438    release_1_0
 18    tile      routing, 1.2 GHz      +45.0    0        +9.9    0         0      27,337    grade_flow
 19    top       placement, 1.2 GHz    +27.5    0        +30.6   --        --     19,967    grade_flow
+20    tile      routing, 1.2 GHz      +54.7    0        +9.7    0         0      27,199    grade_first_placement
+21    top       placement, 1.2 GHz    +51.7    0        +25.9   --        --     --        grade_first_placement
+22    tile      routing, 1.2 GHz      +54.7    0        +9.7    0         0      27,199    grade_closure
+23    top       routing, 1.2 GHz      +12.4    0        +10.6   0         0      27,202    grade_closure
+24    top       routing, 1.2 GHz      +32.3    0        +8.8    0         0      27,084    grade_closure
 ====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 18 and 19 are
+Cell counts of the top leave out the eight tiles. Runs 20 to 24 are
+the 1.2 GHz grade on its own RTL. Run 20 is the grade's tile at
+placement (+26.9 ps) and after routing, and run 21 the grade's top at
+placement on release 1.0's tile views, which decided that no stage
+needed adding. Run 22 is the grade's build of the tile, equal to run
+20, and its whole sign-off run ``tfo_tile_fast`` passed (setup
++58.8 ps, hold +9.6 ps). Run 23 is the grade's top on run 22's views,
+whose sign-off slack failed in ``shift`` on the bound of ``mbist_en``;
+run 24 is the top after that constraint was mended, checked by the
+whole run ``tfo_top_fast`` (``grade_closure``). Runs 18 and 19 are
 the 1.2 GHz grade's tile and its top on the grade tile's views, built
 from release 1.0's RTL at 833.3 ps before the grade's own RTL existed
 (``grade_flow``). Runs 16 and 17 are
