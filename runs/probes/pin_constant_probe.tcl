@@ -14,8 +14,12 @@
 #               and layout/final.odb when PROBE_ODB is not given)
 #   PROBE_ODB   the database to read (the router reads its own)
 #   PROBE_SET   free, or PORT=VALUE,... with a bus as a number, bit 0 first
+#   PROBE_SDC   the tile's constraints (default constraints/tfo_tile.func.sdc)
 #
-# The record of the probe is runs/release_1_0.rst, section 8.
+# The records of the probe are runs/release_1_0.rst, section 8, and
+# runs/grade_closure.rst for the 1.2 GHz grade, whose tile has no path
+# from param_sel_q into frequency, so a named path that is missing is
+# left out with a line that says so.
 
 set run $::env(PROBE_RUN)
 set odb [expr {[info exists ::env(PROBE_ODB)] ? $::env(PROBE_ODB) : "$run/layout/final.odb"}]
@@ -33,7 +37,7 @@ foreach vt {RVT LVT SLVT} {
 read_db $odb
 read_spef $run/parasitics/SS.spef
 set ::clock_tree_built 1
-read_sdc constraints/tfo_tile.func.sdc
+read_sdc [expr {[info exists ::env(PROBE_SDC)] ? $::env(PROBE_SDC) : "constraints/tfo_tile.func.sdc"}]
 set_propagated_clock [all_clocks]
 puts "probe: pins free"
 report_worst_slack -max -digits 2
@@ -53,9 +57,15 @@ if {$::env(PROBE_SET) ne "free"} {
 puts "probe: set $::env(PROBE_SET)"
 report_worst_slack -max -digits 2
 report_checks -path_delay max -digits 2 -fields {input_pins}
-report_checks -path_delay max -digits 2 \
-  -from [get_pins {tile_id_q[1]$_DFF_P_/CLK}] \
-  -to [get_pins {g_rotator[1].u_rotator.frequency[13]$_DFFE_PP_/D}]
-report_checks -path_delay max -digits 2 \
-  -from [get_pins {param_sel_q[1]$_DFF_P_/CLK}] \
-  -to [get_pins {g_rotator[0].u_rotator.frequency[15]$_DFFE_PP_/D}]
+foreach {from to} {
+  {tile_id_q[1]$_DFF_P_/CLK}   {g_rotator[1].u_rotator.frequency[13]$_DFFE_PP_/D}
+  {param_sel_q[1]$_DFF_P_/CLK} {g_rotator[0].u_rotator.frequency[15]$_DFFE_PP_/D}
+} {
+  set start [get_pins -quiet $from]
+  set end   [get_pins -quiet $to]
+  if {![llength $start] || ![llength $end]} {
+    puts "probe: no path from $from to $to in this tile"
+    continue
+  }
+  report_checks -path_delay max -digits 2 -from $start -to $end
+}
