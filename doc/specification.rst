@@ -973,3 +973,22 @@ T4, T5   a stage between products and sum in the         1 (tile share
 
 The SLVT share is reported at every stage and must stay within 25% of
 cells at each level.
+
+12.9 RTL freeze
+---------------
+
+The grade's RTL is frozen from the commit that the README names, once
+both grade levels passed their whole sign-off runs at 833.3 ps. Its die
+areas, which become the grade's goals, are given in the following
+table.
+
+=======  ===================  ==========  ===============
+Level    Outline (um)         Area (um2)  Goal (um2)
+=======  ===================  ==========  ===============
+tile     118.8 x 61.02        7,249.2     at most 7,250
+top      676.188 x 175.50     118,671     at most 118,700
+=======  ===================  ==========  ===============
+
+The top's outline follows from the tile's by the rules of section 8.2,
+with channels of 9.74 um between columns and 9.72 um at the spine, and
+its 56 bumps keep the pitch and pads of section 10.1.
