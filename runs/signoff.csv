@@ -108,6 +108,25 @@ tfo_top,setup_slack_ns,0.051547
 tfo_top,synth_cells,17689
 tfo_top,timed_endpoints,30340
 tfo_top,wire_length_um,236083
+tfo_top_fast,bench_pass_cycles,2048
+tfo_top_fast,bench_run_cycles,19845
+tfo_top_fast,bench_turnaround_cycles,0
+tfo_top_fast,bench_virus_end_ns,16423.1
+tfo_top_fast,bench_virus_start_ns,14717.4
+tfo_top_fast,bench_window_cycles,2055
+tfo_top_fast,cell_area_um2,3887
+tfo_top_fast,core_area_um2,107810
+tfo_top_fast,die_area_um2,118671
+tfo_top_fast,excepted_endpoints,2986
+tfo_top_fast,exceptions,27
+tfo_top_fast,hold_slack_ns,0.008647
+tfo_top_fast,max_delays_ns,0.8333
+tfo_top_fast,period_ns,0.8333
+tfo_top_fast,power_mw,191.074
+tfo_top_fast,setup_slack_ns,0.039087
+tfo_top_fast,synth_cells,18297
+tfo_top_fast,timed_endpoints,32704
+tfo_top_fast,wire_length_um,236606
 tfo_top_straps,bench_pass_cycles,2048
 tfo_top_straps,bench_run_cycles,19744
 tfo_top_straps,bench_turnaround_cycles,28
