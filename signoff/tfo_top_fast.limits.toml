@@ -63,3 +63,7 @@ max = 35000
 [[goal]]
 figure = "bench_run_cycles"
 max = 19999
+
+[[goal]]
+figure = "die_area_um2"
+max = 118700
