@@ -127,11 +127,15 @@ gate-check:
 # ---------------------------------------------------------------------
 # Each check runs in the make of a grade level, whose settings give the
 # RTL defines, on the grade's own netlists and in a folder of its own.
+# The routed netlists default to the frozen grade's; the grade's sign-off
+# names those of its final layouts.
+FAST_TILE_FINAL_NETLIST ?= build/tfo_tile_fast/final/tfo_tile.v
+FAST_TOP_FINAL_NETLIST  ?= build/tfo_top_fast/final/tfo_top.v
 FAST_VERIFY_VARS = VERIFY_DIR=build/verify_fast \
                    TILE_SYNTH_NETLIST=build/tfo_tile_fast/synth.v \
-                   TILE_FINAL_NETLIST=build/tfo_tile_fast/final/tfo_tile.v \
+                   TILE_FINAL_NETLIST=$(FAST_TILE_FINAL_NETLIST) \
                    TOP_SYNTH_NETLIST=build/tfo_top_fast/synth.v \
-                   TOP_FINAL_NETLIST=build/tfo_top_fast/final/tfo_top.v
+                   TOP_FINAL_NETLIST=$(FAST_TOP_FINAL_NETLIST)
 FAST_GATE_PERIOD_NS ?= 0.8333
 # The grade's virus case, as its design files give it
 FAST_GATE_RUNS      ?= $(filter-out workload,$(GATE_RUNS)) workload,+cases=tests/cases_fast
