@@ -10,7 +10,7 @@ TOP_EXTRAS = picture final-picture bumps check gds flat-timing combined-ir
 # ECO stages) the analyses of both levels read the release's runs.
 TOP_BLOCKS = tfo_top tfo_top_fast
 TOP_LEVEL  = $(or $(filter $(TOP_BLOCKS),$(BLOCK)),tfo_top)
-TILE_LEVEL = $(if $(filter $(TOP_BLOCKS),$(BLOCK)),$(PLACED_BLOCK),tfo_tile)
+TILE_LEVEL = $(if $(filter $(TOP_BLOCKS),$(BLOCK)),$(PLACED_BLOCK),$(if $(filter tfo_tile_fast,$(BLOCK)),tfo_tile_fast,tfo_tile))
 
 .PHONY: $(addsuffix -top,$(TOP_STAGES) $(TOP_EXTRAS)) $(addsuffix -top-fast,$(TOP_STAGES) $(TOP_EXTRAS) views)
 $(addsuffix -top,$(TOP_STAGES)):
@@ -242,7 +242,7 @@ tile-eco-ir:
 eco-ir-gds-tile eco-ir-views-tile:
 	@$(MAKE) --no-print-directory BLOCK=tfo_tile tile-$(@:-tile=)
 
-ifeq ($(BLOCK),tfo_tile)
+ifneq ($(filter tfo_tile tfo_tile_fast,$(BLOCK)),)
 
 ECO_IR_DESIGN := $(ECO_IR_OUTPUT)/tfo_tile
 ECO_IR_VIEWS  := $(ECO_IR_OUTPUT)/views/tfo_tile
@@ -250,7 +250,7 @@ ECO_IR_VIEWS  := $(ECO_IR_OUTPUT)/views/tfo_tile
 tile-eco-ir-gds: $(ECO_IR_DESIGN).gds
 # The corners are set by config.mk, which is read after this file
 tile-eco-ir-views:
-	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(ECO_IR_VIEWS).lef \
+	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) $(ECO_IR_VIEWS).lef \
 	  $(foreach corner,$(VIEW_CORNERS),$(ECO_IR_VIEWS)_$(corner).lib)
 
 $(ECO_IR_DESIGN).gds: $(ECO_IR_DESIGN).def
@@ -281,3 +281,8 @@ include flow/tfo_tile/eco/spread.mk
 # Supply straps and vias of the top over the final tile
 # ---------------------------------------------------------------------
 include flow/tfo_top/eco/eco.mk
+
+# ---------------------------------------------------------------------
+# ECO stages of the 1.2 GHz grade
+# ---------------------------------------------------------------------
+include flow/eco_fast.mk

@@ -36,14 +36,14 @@ tile-spread-clocks:
 	  || { tail -n 20 $(SPREAD_OUTPUT)/spread.log; exit 1; }
 	@grep -E '^(FAIL|spread|timing|pin constants):' $(SPREAD_OUTPUT)/spread.log
 
-ifeq ($(BLOCK),tfo_tile)
+ifneq ($(filter tfo_tile tfo_tile_fast,$(BLOCK)),)
 
 SPREAD_DESIGN := $(SPREAD_OUTPUT)/tfo_tile
 SPREAD_VIEWS  := $(SPREAD_OUTPUT)/views/tfo_tile
 
 tile-spread-gds: $(SPREAD_DESIGN).gds
 tile-spread-views:
-	@$(MAKE) --no-print-directory BLOCK=tfo_tile $(SPREAD_VIEWS).lef \
+	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) $(SPREAD_VIEWS).lef \
 	  $(foreach corner,$(VIEW_CORNERS),$(SPREAD_VIEWS)_$(corner).lib)
 
 $(SPREAD_DESIGN).gds: $(SPREAD_DESIGN).def
@@ -92,14 +92,16 @@ endif
 # name, and the fill placed again after the move has new names. Fill
 # draws no power, so each new fill cell is added to a copy of the
 # frozen tile's table at zero, and the top's results are linked.
-SPREAD_SIGNOFF ?= $(SPREAD_OUTPUT)/signoff
+SPREAD_SIGNOFF    ?= $(SPREAD_OUTPUT)/signoff
+SPREAD_TILE_LEVEL ?= tfo_tile
+SPREAD_TOP_LEVEL  ?= tfo_top
 
 .PHONY: spread-power-table
 spread-power-table: $(SPREAD_OUTPUT)/tfo_tile.def
-	@mkdir -p $(SPREAD_SIGNOFF)/tfo_tile/power
-	@ln -sfn $(abspath $(SIGNOFF_OUT)/tfo_top) $(SPREAD_SIGNOFF)/tfo_top
+	@mkdir -p $(SPREAD_SIGNOFF)/$(SPREAD_TILE_LEVEL)/power
+	@ln -sfn $(abspath $(SIGNOFF_OUT)/$(SPREAD_TOP_LEVEL)) $(SPREAD_SIGNOFF)/$(SPREAD_TOP_LEVEL)
 	awk 'FNR == NR { known[$$1] = 1; print; next } \
 	     /^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
 	     inside && $$1 == "-" && $$3 ~ /^(FILLER|DECAP)/ && !($$2 in known) { print $$2 "\t" $$3 "\t0.0\t0.0\t0.0\t0.0"; added++ } \
 	     END { print "spread: " added + 0 " fill cells added at zero power" > "/dev/stderr" }' \
-	  $(SIGNOFF_OUT)/tfo_tile/power/instances.tsv $< > $(SPREAD_SIGNOFF)/tfo_tile/power/instances.tsv
+	  $(SIGNOFF_OUT)/$(SPREAD_TILE_LEVEL)/power/instances.tsv $< > $(SPREAD_SIGNOFF)/$(SPREAD_TILE_LEVEL)/power/instances.tsv

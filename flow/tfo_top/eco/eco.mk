@@ -30,9 +30,12 @@ ECO_TOP_STOP          ?=
 # Thresholds of the frozen design's combined hot spots
 ECO_TOP_HOT_SPOTS     ?= VDD=0.5744,VSS=0.6053
 
+# The level whose top is strapped, the release's or a grade's
+ECO_TOP_BLOCK         ?= tfo_top
+
 # The sub-make names this file, so that the targets work before and after
 # a level's make includes it
-ECO_TOP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/tfo_top/eco/eco.mk BLOCK=tfo_top \
+ECO_TOP_MAKE = $(MAKE) --no-print-directory -f Makefile -f flow/tfo_top/eco/eco.mk BLOCK=$(ECO_TOP_BLOCK) \
                TILE_VIEW_DIR=$(ECO_TOP_TILE_VIEWS) TILE_GDS=$(ECO_TOP_TILE_GDS)
 
 ECO_TOP_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-views eco-straps-ir
@@ -41,7 +44,7 @@ ECO_TOP_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-views ec
 $(addsuffix -top,$(ECO_TOP_TARGETS)):
 	@$(ECO_TOP_MAKE) top-$(@:-top=)
 
-ifeq ($(BLOCK),tfo_top)
+ifneq ($(filter tfo_top tfo_top_fast,$(BLOCK)),)
 
 ECO_TOP_DESIGN := $(ECO_TOP_OUTPUT)/tfo_top
 
@@ -51,7 +54,7 @@ ECO_TOP_DESIGN := $(ECO_TOP_OUTPUT)/tfo_top
 # The frozen top with the new tile, solved over both levels, and the
 # tile's own drop taken from it at every cell of every instance
 top-eco-straps-spots:
-	@$(MAKE) --no-print-directory BLOCK=tfo_top PNR_THREADS=2 top-combined-ir-eco \
+	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) PNR_THREADS=2 top-combined-ir-eco \
 	  IR_ECO_DEF=$(ECO_TOP_TILE_DEF) IR_ECO_OUT=$(ECO_TOP_IR_BEFORE)
 	$(PYTHON) flow/tfo_top/eco/top_spots.py --combined $(ECO_TOP_IR_BEFORE) --block-ir $(ECO_TOP_TILE_IR) \
 	  --top-def $(ECO_TOP_INPUT) --block-def $(ECO_TOP_TILE_DEF) --volts $(IR_VOLTS) \
@@ -122,14 +125,14 @@ $(ECO_TOP_VIEWS)_%.lib: $(ECO_TOP_DESIGN).odb $(ECO_TOP_DESIGN).spef
 ECO_TOP_VIEW := $(ECO_TOP_IR_AFTER)/exports
 
 top-eco-straps-ir: $(ECO_TOP_DESIGN).def
-	@mkdir -p $(ECO_TOP_VIEW)/tfo_top/layout $(ECO_TOP_VIEW)/tfo_tile
-	ln -sfn $(abspath $(ECO_TOP_DESIGN).def) $(ECO_TOP_VIEW)/tfo_top/layout/final.def
-	ln -sfn $(abspath $(SIGNOFF_OUT)/tfo_top/power) $(ECO_TOP_VIEW)/tfo_top/power
-	ln -sfn $(abspath $(SIGNOFF_OUT)/tfo_tile/power) $(ECO_TOP_VIEW)/tfo_tile/power
-	ln -sfn $(abspath $(ECO_TOP_TILE_IR)) $(ECO_TOP_VIEW)/tfo_tile/ir
-	@$(MAKE) --no-print-directory BLOCK=tfo_top PNR_THREADS=2 top-combined-ir-eco SIGNOFF_OUT=$(ECO_TOP_VIEW) \
+	@mkdir -p $(ECO_TOP_VIEW)/$(TOP_LEVEL)/layout $(ECO_TOP_VIEW)/$(TILE_LEVEL)
+	ln -sfn $(abspath $(ECO_TOP_DESIGN).def) $(ECO_TOP_VIEW)/$(TOP_LEVEL)/layout/final.def
+	ln -sfn $(abspath $(SIGNOFF_OUT)/$(TOP_LEVEL)/power) $(ECO_TOP_VIEW)/$(TOP_LEVEL)/power
+	ln -sfn $(abspath $(SIGNOFF_OUT)/$(TILE_LEVEL)/power) $(ECO_TOP_VIEW)/$(TILE_LEVEL)/power
+	ln -sfn $(abspath $(ECO_TOP_TILE_IR)) $(ECO_TOP_VIEW)/$(TILE_LEVEL)/ir
+	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) PNR_THREADS=2 top-combined-ir-eco SIGNOFF_OUT=$(ECO_TOP_VIEW) \
 	  IR_ECO_DEF=$(ECO_TOP_TILE_DEF) IR_ECO_OUT=$(ECO_TOP_IR_AFTER)
-	@$(MAKE) --no-print-directory BLOCK=tfo_top top-hot-spots SIGNOFF_OUT=$(ECO_TOP_VIEW) \
+	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) top-hot-spots SIGNOFF_OUT=$(ECO_TOP_VIEW) \
 	  IR_OUT=$(ECO_TOP_IR_AFTER) IR_BLOCK_DEF=$(ECO_TOP_TILE_DEF) HOT_SPOT_THRESHOLD=$(ECO_TOP_HOT_SPOTS)
 	$(PYTHON) flow/tfo_top/eco/top_spots.py --combined $(ECO_TOP_IR_AFTER) --block-ir $(ECO_TOP_TILE_IR) \
 	  --top-def $(ECO_TOP_DESIGN).def --block-def $(ECO_TOP_TILE_DEF) --volts $(IR_VOLTS) \
