@@ -384,7 +384,135 @@ File                    Content                                             Sour
 ``floorplan/tfo_top_pins.txt`` from the routed DEFs, and fails when the
 tile's pins leave the order of ``floorplan/tile_pin_order.txt``.
 
-12. What was not checked
+12. 1.2 GHz grade
+=================
+
+12.1 Differences from release 1.0
+---------------------------------
+
+The 1.2 GHz grade is the same estimator with ``clk`` at 833.3 ps at SS
+(TFO Estimator Specification, section 12). Its RTL is selected by the
+define ``TFO_GRADE_FAST`` and its sign-off configurations are
+``tfo_tile_fast`` and ``tfo_top_fast``. The items in which it differs
+from release 1.0 are given in the following table.
+
+===================================  ==========================  ==========================
+Item                                 Release 1.0                 1.2 GHz grade
+===================================  ==========================  ==========================
+``clk`` at SS                        1.06 GHz, 943.4 ps          1.2 GHz, 833.3 ps
+``tfo_tile`` outline (um)            115.776 x 59.4              118.8 x 61.02
+``tfo_top`` die (um)                 664.09 x 175.50             676.188 x 175.50
+Bumps over the top                   52                          56
+Tile ports, input and output max     566 ps                      500 ps
+(``func``)
+``mbist_done``, ``mbist_fail``       40% (377 ps)                40% (333 ps)
+output max
+Compare chain at the top             4 cycles                    5 cycles
+Pass turnaround, measured            28 cycles                   29 cycles
+March C- run                         19.3 us                     17.1 us
+Virus case                           ``tests/cases``, one        ``tests/cases_fast``, one
+                                     coarse and one fine pass,   coarse pass, 19,845
+                                     19,744 cycles               cycles
+Power over the virus window, TT      15.14 mW tile,              18.29 mW tile,
+                                     161.85 mW top               191.07 mW top
+``fs`` word at the tile              by ``bc_first``             one cycle before
+                                                                 ``bc_first``
+===================================  ==========================  ==========================
+
+The tile keeps its 15-cycle peak latency after its input register, so
+``rt_peak_valid`` still rises within the 16 cycles of section 5.1 of
+the interface specification. Each spine stage registers its tiles'
+peaks, which adds the one cycle on the compare chain, and the turnaround
+stays well within the bound of 40 cycles. The result stream has a skid
+register, so that ``m_axis_tready`` drives only the output registers.
+The AXI4-Stream protocol and the budgets of the stream ports are
+unchanged. The ``fs`` rule of section 5.1 of the interface
+specification concerns only a level that drives the tile itself. The
+grade's top sends ``fs`` three cycles ahead of a pass's first sample.
+
+The virus case keeps every hypothesis live, with full-scale random
+samples and a reference that changes sign every chip. It has a single
+coarse pass, because a second pass would take the run over 20,000
+cycles at 833.3 ps, and the power window is that pass. The tile's power
+is given per instance, and the top's with its eight tiles and SRAMs.
+The grade's power figures come from the whole runs of the frozen grade
+(runs 22 and 24 in ``runs/runs.rst``).
+
+12.2 What stays the same
+------------------------
+
+The ports, their widths, edges and layers are those of section 2, and
+the tile's pins keep the spine order of ``floorplan/tile_pin_order.txt``.
+Pin positions follow the grade's larger outlines. They are listed in
+``floorplan/tfo_tile_fast_pins.txt`` and ``floorplan/tfo_top_fast_pins.txt``,
+and the top's pins lie in an order of their own along each edge. The
+packets and results of the interface specification, the clocks other
+than ``clk``, the resets and their minimum lengths in cycles, the three
+modes, the 28 scan chains and their assignment, and the memory BIST
+procedure and fail bits are as in sections 3 to 7. The March C- run
+still takes 20,480 ``clk`` cycles.
+
+The supplies are as in section 9.1. The tile's supply pins are M6
+straps over the whole tile and the top's are M9 straps. The bumps form
+the same checkerboard at 50 um pitch with pads of 20 um, and their
+feed points are listed in ``signoff/tfo_top_fast.bumps.toml``, which
+``make bumps-top-fast`` writes from the grade's floorplan. The drop
+limits and their split by level are those of section 9.2. The SRAM
+estimates of section 10 apply unchanged.
+
+12.3 IR drop
+------------
+
+The drops of the grade are given in the following table. They are
+figures of the frozen grade, from the whole runs ``tfo_tile_fast`` and
+``tfo_top_fast`` (runs 22 and 24 in ``runs/runs.rst``) and the
+combined IR script on them. In the frozen grade each tile has 11 M6
+straps of each net. The grade's strap stages add straps and vias over
+its hot spots as in section 9.1.
+
+=======================================  ==========  ==========  ==========
+Analysis                                 VDD         VSS         Limit
+=======================================  ==========  ==========  ==========
+tile, from its M6 pins                   0.333%      0.368%      0.6%
+top, from the bumps                      1.399%      1.319%      1.8%
+both levels, from the bumps              0.779%      0.750%      2.4%
+both levels, 1.25 times the virus power  0.973%      0.937%      3%
+=======================================  ==========  ==========  ==========
+
+12.4 Hand-off files
+-------------------
+
+``make handoff-fast`` packs each level of the grade into
+``build/handoff_fast/LEVEL/``, with the files and checks of section 11.
+The layouts are the grade's final ones, after its ECO stages
+(``build/tfo_tile_fast/spread/`` and ``build/tfo_top_fast/straps/``,
+each with its ``views/`` folder), and the parasitics come from the whole
+sign-off runs ``tfo_tile_fast_spread`` and ``tfo_top_fast_straps``. The
+names that differ from release 1.0 are given in the following table.
+The grade's tile is timed in ``shift`` by the release tile's own file.
+
+=============  =================================  ======================================
+Level          Constraints                        Pin list
+=============  =================================  ======================================
+``tfo_tile``   ``tfo_tile_fast.func.sdc``,        ``tfo_tile_fast_pins.txt``
+               ``tfo_tile.shift.sdc``
+``tfo_top``    ``tfo_top_fast.func.sdc``,         ``tfo_top_fast_pins.txt``
+               ``tfo_top_fast.shift.sdc``,
+               ``tfo_top_fast.mbist.sdc``
+=============  =================================  ======================================
+
+``make handoff-tile-fast`` and ``make handoff-top-fast`` pack one level
+each. ``make pin-lists-fast`` writes both pin lists into ``floorplan/``.
+The folders and runs can be set on the command line through
+``HANDOFF_FAST_DIR``, ``HANDOFF_TILE_FAST_LAYOUT``,
+``HANDOFF_TILE_FAST_VIEWS``, ``HANDOFF_TILE_FAST_RUN``,
+``HANDOFF_TOP_FAST_LAYOUT``, ``HANDOFF_TOP_FAST_VIEWS`` and
+``HANDOFF_TOP_FAST_RUN``. The package fails until the grade's final
+layouts and their whole runs exist, and a GDS written again after its
+run fails too, because its header carries the time at which it was
+written.
+
+13. What was not checked
 ========================
 
 The following were not checked, or rest on assumptions:
