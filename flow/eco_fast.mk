@@ -65,9 +65,13 @@ $(addsuffix -top-fast,$(FAST_IR_EXTRAS)):
 # The clock fix acts on the frozen top first, and the straps are drawn on
 # its result over the final tile. The strap regions are a committed
 # table from the drop above the tile (eco-straps-spots-top-fast).
+# The tile's own drop comes from the final tile's whole run, and the
+# maps are red at the worst share above the tile before the straps (%).
 FAST_CLOCK_DIR    = $(FAST_TOP_DIR)/clock
+FAST_TILE_IR     ?= build/signoff/tfo_tile_fast_spread/ir
+FAST_TOP_MAP_SCALE ?= 0.467
 FAST_TOP_ECO_VARS = ECO_TOP_BLOCK=tfo_top_fast ECO_TOP_TILE_DIR=$(FAST_TILE_DIR)/spread \
-                    ECO_TOP_TILE_IR=build/signoff/tfo_tile_fast_spread/ir \
+                    ECO_TOP_TILE_IR=$(FAST_TILE_IR) ECO_TOP_MAP_SCALE=$(FAST_TOP_MAP_SCALE) \
                     ECO_TOP_INPUT=$(FAST_CLOCK_DIR)/tfo_top.def ECO_TOP_OUTPUT=$(FAST_TOP_DIR)/straps \
                     ECO_TOP_IR_BEFORE=$(FAST_TOP_DIR)/combined_ir_top_eco_before \
                     ECO_TOP_IR_AFTER=$(FAST_TOP_DIR)/combined_ir_top_eco \
@@ -84,7 +88,7 @@ top-eco-clock:
 	@mkdir -p $(FAST_CLOCK_DIR)
 	ECO_CLOCK_INPUT=$(FAST_TOP_DIR)/final/tfo_top.odb ECO_CLOCK_OUTPUT=$(FAST_CLOCK_DIR) \
 	RESULTS_DIR=$(abspath $(FAST_CLOCK_DIR)) \
-	  $(PNR_ROUTE_RUN) flow/tfo_top/eco/clock_fix.tcl > $(FAST_CLOCK_DIR)/clock_fix.log 2>&1 \
+	  $(PNR_RUN) flow/tfo_top/eco/clock_fix.tcl > $(FAST_CLOCK_DIR)/clock_fix.log 2>&1 \
 	  || { tail -n 20 $(FAST_CLOCK_DIR)/clock_fix.log; exit 1; }
 	@grep -E '^(FAIL|clock fix):' $(FAST_CLOCK_DIR)/clock_fix.log
 endif
