@@ -174,4 +174,56 @@ signoff-checks:
 	else echo "signoff checks: FAIL, see the lines above"; fi; \
 	exit $$status
 
+# ---------------------------------------------------------------------
+# Whole build and sign-off of the 1.2 GHz grade, outside CI
+# ---------------------------------------------------------------------
+# The same steps as release 1.0's on the grade's frozen levels: the
+# tile's straps, its clock cells, the top's clock fix and straps over
+# the final tile, every grade configuration whole, and the own scripts
+# on the final layouts, with hot spots at the frozen grade's thresholds.
+FAST_TILE_CONFIGS = tfo_tile_fast tfo_tile_fast_straps tfo_tile_fast_spread
+FAST_TOP_CONFIGS  = tfo_top_fast tfo_top_fast_straps
+FAST_FINAL_TILE   = build/tfo_tile_fast/spread
+FAST_FINAL_TOP    = build/tfo_top_fast/straps
+FAST_FINAL_RUNS   = TOP_RUN=build/signoff/tfo_top_fast_straps TILE_RUN=build/signoff/tfo_tile_fast_spread
+FAST_FINAL_OUT    = build/tfo_top_fast/final_checks
+
+.PHONY: signoff-fast signoff-fast-build signoff-fast-runs signoff-fast-checks
+signoff-fast: signoff-fast-build
+	$(MAKE) --no-print-directory signoff-fast-runs
+	$(MAKE) --no-print-directory signoff-fast-checks
+
+signoff-fast-build:
+	$(MAKE) --no-print-directory route-tile-fast gds-tile-fast views-tile-fast clock-slew-tile-fast \
+	  final-picture-tile-fast
+	$(MAKE) --no-print-directory bumps-top-fast route-top-fast gds-top-fast clock-slew-top-fast \
+	  final-picture-top-fast
+	$(MAKE) --no-print-directory eco-ir-tile-fast
+	$(MAKE) --no-print-directory eco-ir-gds-tile-fast eco-ir-views-tile-fast
+	$(MAKE) --no-print-directory spread-clocks-tile-fast spread-gds-tile-fast spread-views-tile-fast
+	$(MAKE) --no-print-directory eco-clock-top-fast
+	$(MAKE) --no-print-directory eco-straps-top-fast eco-straps-gds-top-fast eco-straps-views-top-fast
+
+signoff-fast-runs:
+	@mkdir -p build/signoff
+	$(call whole_runs,$(FAST_TILE_CONFIGS))
+	$(call whole_runs,$(FAST_TOP_CONFIGS))
+
+signoff-fast-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k spread-clock-slew-tile-fast gate-check-fast \
+	  scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast \
+	  ci-tile-fast check-top-fast \
+	  FAST_TILE_FINAL_NETLIST=$(FAST_FINAL_TILE)/tfo_tile.v FAST_TOP_FINAL_NETLIST=$(FAST_FINAL_TOP)/tfo_top.v || status=1; \
+	$(MAKE) --no-print-directory BLOCK=tfo_top_fast clock-slew-check CHECK_DB=$(FAST_FINAL_TOP)/tfo_top.odb \
+	  SLEW_LOG_DIR=$(FAST_FINAL_OUT)/clock_slew TILE_VIEW_DIR=$(FAST_FINAL_TILE)/views || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing-top-fast combined-ir-top-fast $(FAST_FINAL_RUNS) \
+	  IR_OUT=$(FAST_FINAL_OUT)/combined_ir || status=1; \
+	$(MAKE) --no-print-directory -k hot-spots-top-fast combined-ir-scaled-top-fast ir-levels-top-fast $(FAST_FINAL_RUNS) \
+	  IR_OUT=$(FAST_FINAL_OUT)/combined_ir IR_SCALED_OUT=$(FAST_FINAL_OUT)/combined_ir_scaled \
+	  HOT_SPOT_THRESHOLD=$(FAST_HOT_SPOTS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff-fast checks: every own script passed"; \
+	else echo "signoff-fast checks: FAIL, see the lines above"; fi; \
+	exit $$status
+
 endif
