@@ -1,0 +1,148 @@
+# =====================================================================
+# tfo_top_fast_straps.toml
+# Sign-off of the grade top with its supply straps
+# =====================================================================
+
+include = ["signoff/tfo_top_fast.limits.toml", "signoff/tfo_top_fast.bumps.toml"]
+design  = "designs/tfo_top_fast.json"
+patience = 4
+
+# ---------------------------------------------------------------------
+# Built views
+# ---------------------------------------------------------------------
+# The clock fix resizes one clock buffer, and the strap ECO changes only
+# supply metal, so synthesis is the frozen grade top's.
+[files]
+synth = "build/tfo_top_fast/synth.v"
+def   = "build/tfo_top_fast/straps/tfo_top.def"
+gds   = "build/tfo_top_fast/straps/tfo_top.gds"
+
+# ---------------------------------------------------------------------
+# Frozen top
+# ---------------------------------------------------------------------
+# The base layers are not kept, because the resized clock buffer and
+# the fill beside it change the cells under the routes. The placement
+# check counts no resize in place and leaves fill out, so no cell is
+# listed as an exception (a trial run failed on the listed buffer as a
+# name that matches no change).
+[frozen]
+start  = "build/tfo_top_fast/final/tfo_top.def"
+keep   = ["logic", "pins", "pin_order", "outline", "placement"]
+reason = "the clock fix resizes the buffer that feeds the first capture SRAM's clock buffer from BUFx8 to BUFx12f in place, to bring the slew at that buffer's input from 59.1 to 45.0 ps at SS, and reroutes its two nets; the IR ECO then adds M7 straps over the tiles where the drop above them peaks, with V6 arrays onto the tiles' M6 supply pins and V7 arrays up to M8, and V6 arrays at every crossing of an M7 strap with a tile supply pin that had none; no other cell is moved, resized, added or removed apart from fill"
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/sram/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+# The tile with its own straps and spread clock buffers
+[[macro]]
+name = "tfo_tile"
+lef  = "build/tfo_tile_fast/spread/views/tfo_tile.lef"
+gds  = "build/tfo_tile_fast/spread/tfo_tile.gds"
+lib  = { slow = "build/tfo_tile_fast/spread/views/tfo_tile_ss.lib", typical = "build/tfo_tile_fast/spread/views/tfo_tile_tt.lib", fast = "build/tfo_tile_fast/spread/views/tfo_tile_ff.lib" }
+
+# ---------------------------------------------------------------------
+# Scan and BIST port budgets
+# ---------------------------------------------------------------------
+# The AXI ports take their budgets from the locked limits above; every
+# other port is held to 40% of its clock's period.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "mbist", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tfo_top_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tfo_top_fast.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tfo_top_fast.mbist.sdc"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset_sync.stage1"]
+reason = "asynchronous reset port, synchronized in the clk domain by tfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axis_aresetn"]
+to     = ["u_ingress_reset_sync.stage1"]
+reason = "asynchronous reset port, synchronized in the s_axis_aclk domain by tfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ingress_fifo.read_ack", "u_ingress_fifo.read_reset_active", "u_ingress_fifo.write_reset_active"]
+reason = "reset handshake of the ingress FIFO, each level taken into the other domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_start"]
+to     = ["u_mbist.u_start_sync.stage1"]
+reason = "asynchronous BIST start, synchronized in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray"]
+reason = "Gray-coded pointers of the ingress FIFO, one bit changing per transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+reason = "scan inputs carry data only in mode shift, where scan_en selects them; in func and mbist the tiles' scan flops take their functional inputs"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_tile_*.rt_peak_hyp", "u_tile_*.rt_res_hyp"]
+reason = "bit 3 of a tile's hypothesis is a tie to 0 while LANES is 8 or less, so it has no clock"
+
+# ---------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------
+# The straps aim at the share of the drop above the tile, which fell
+# from 0.464% to 0.375% on VDD and from 0.467% to 0.383% on VSS in the
+# combined analysis with the final tile before the run
+# (eco-straps-ir-top-fast), by 19% and 18%. Sign-off counts each tile
+# with the power of the tile's own whole run, so a trial of this
+# configuration before that run read the top without its tiles (0.369%
+# at 44.75 mW) and cannot set the goal. The goal takes 10% off the
+# frozen grade top's own drop of 1.399%, which fails it.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.25
