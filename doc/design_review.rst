@@ -321,7 +321,10 @@ Estimator Specification, section 12).
      - Estimates by level (section 12.5), and the grade's threshold set
        from its own frozen design.
      - Tile and top IR of the grade's whole runs; combined IR script on
-       the grade's layouts
+       the grade's layouts; the grade's ECO stages judged at 0.623% and
+       0.600%, pinned from its frozen design, and their whole runs
+       ``tfo_tile_fast_straps``, ``tfo_tile_fast_spread`` and
+       ``tfo_top_fast_straps`` (``runs/grade_eco.rst``)
    * - G9
      - low
      - A skid register whose valid ignores ``m_axis_tready`` would repeat

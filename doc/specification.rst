@@ -992,3 +992,31 @@ top      676.188 x 175.50     118,671     at most 118,700
 The top's outline follows from the tile's by the rules of section 8.2,
 with channels of 9.74 um between columns and 9.72 um at the spine, and
 its 56 bumps keep the pitch and pads of section 10.1.
+
+12.10 IR ECOs
+-------------
+
+The grade's hot spots are judged at 80% of its frozen design's worst
+drop over both levels, 0.623% on VDD and 0.600% on VSS, pinned as the
+thresholds of every later analysis. The frozen grade has 1,109 VDD and
+2,377 VSS cells at or above them. The grade takes release 1.0's three
+ECO stages in the same order, each on the stage before it, with the
+drop it aims at given in the following table.
+
+==================  ========================================  =================================
+Stage               Change                                    Aim
+==================  ========================================  =================================
+tile straps         M5 and M6 straps over the grade's         no hot cell over both levels
+                    combined and own hot spots, the new M6    but at clock cells; tile's own
+                    straps as supply pins                     drop at most 0.27%
+tile clock cells    clock buffers and gates moved off         no hot cell over both levels;
+                    crowded rail segments, resized only       tile's own drop at most 0.235%
+                    where a move costs slew
+top clock fix and   the first capture SRAM's clock feed       top clock-pin slew well within
+straps              resized at its cause; M7 straps and V6    60 ps; top's own drop at most
+                    and V7 arrays over every tile             1.25%
+==================  ========================================  =================================
+
+The aims of the tile stages come from trial runs of each stage, and the
+top's from the analysis over both levels, since a trial of the top
+without the final tile's own run cannot count the tiles' power.
