@@ -413,8 +413,8 @@ March C- run                         19.3 us                     17.1 us
 Virus case                           ``tests/cases``, one        ``tests/cases_fast``, one
                                      coarse and one fine pass,   coarse pass, 19,845
                                      19,744 cycles               cycles
-Power over the virus window, TT      15.14 mW tile,              18.29 mW tile,
-                                     161.85 mW top               191.07 mW top
+Power over the virus window, TT      15.14 mW tile,              18.33 mW tile,
+                                     161.85 mW top               191.39 mW top
 ``fs`` word at the tile              by ``bc_first``             one cycle before
                                                                  ``bc_first``
 ===================================  ==========================  ==========================
@@ -435,8 +435,9 @@ samples and a reference that changes sign every chip. It has a single
 coarse pass, because a second pass would take the run over 20,000
 cycles at 833.3 ps, and the power window is that pass. The tile's power
 is given per instance, and the top's with its eight tiles and SRAMs.
-The grade's power figures come from the whole runs of the frozen grade
-(runs 22 and 24 in ``runs/runs.rst``).
+The grade's power figures come from the whole runs of its final
+layouts, ``tfo_tile_fast_spread`` and ``tfo_top_fast_straps``, in the
+run of ``make signoff-fast`` (``runs/grade_eco.rst``).
 
 12.2 What stays the same
 ------------------------
@@ -463,21 +464,26 @@ estimates of section 10 apply unchanged.
 12.3 IR drop
 ------------
 
-The drops of the grade are given in the following table. They are
-figures of the frozen grade, from the whole runs ``tfo_tile_fast`` and
-``tfo_top_fast`` (runs 22 and 24 in ``runs/runs.rst``) and the
-combined IR script on them. In the frozen grade each tile has 11 M6
-straps of each net. The grade's strap stages add straps and vias over
-its hot spots as in section 9.1.
+The drops of the final grade are given in the following table, from the
+whole runs ``tfo_tile_fast_spread`` and ``tfo_top_fast_straps`` and the
+combined IR script on them. As in release 1.0 the final tile has its
+strap stage's M5 and M6 straps over its hot spots, the new M6 straps
+among its supply pins (25 VDD and 24 VSS pin shapes), and its clock
+cells moved off crowded rails, and the top has M7 straps with V6 and V7
+arrays over every tile (``runs/grade_eco.rst``).
 
 =======================================  ==========  ==========  ==========
 Analysis                                 VDD         VSS         Limit
 =======================================  ==========  ==========  ==========
-tile, from its M6 pins                   0.333%      0.368%      0.6%
-top, from the bumps                      1.399%      1.319%      1.8%
-both levels, from the bumps              0.779%      0.750%      2.4%
-both levels, 1.25 times the virus power  0.973%      0.937%      3%
+tile, from its M6 pins                   0.217%      0.224%      0.6%
+top, from the bumps                      0.614%      0.553%      1.8%
+both levels, from the bumps              0.508%      0.507%      2.4%
+both levels, 1.25 times the virus power  0.635%      0.634%      3%
 =======================================  ==========  ==========  ==========
+
+The top's clock feed to the first capture SRAM is a BUFx12f in the
+final grade, as in release 1.0, which brings the top's worst clock-pin
+slew to 49.0 ps at SS.
 
 12.4 Hand-off files
 -------------------

@@ -40,9 +40,20 @@ Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC   
 22    tile      routing, 1.2 GHz      +54.7    0        +9.7    0         0      27,199    grade_closure
 23    top       routing, 1.2 GHz      +12.4    0        +10.6   0         0      27,202    grade_closure
 24    top       routing, 1.2 GHz      +32.3    0        +8.8    0         0      27,084    grade_closure
+25    tile      ECO, straps, 1.2 GHz  +53.8    0        +9.9    0         0      27,199    grade_eco
+26    tile      ECO, clocks, 1.2 GHz  +51.9    0        +8.7    0         0      27,199    grade_eco
+27    top       ECO, clock, straps,   +32.3    0        +8.8    0         0      27,084    grade_eco
+                1.2 GHz
 ====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 20 to 24 are
+Cell counts of the top leave out the eight tiles. Runs 25 to 27 are
+the grade's ECO stages on its frozen levels, applied in this order: the
+tile's straps over run 22, its clock-cell moves over run 25, and the
+top's clock fix and straps over run 24 with run 26's views. Their slack
+comes from each stage's own report, and each has a whole sign-off run
+of its own configuration (``tfo_tile_fast_straps``,
+``tfo_tile_fast_spread``, ``tfo_top_fast_straps``), all from one run of
+``make signoff-fast`` (``grade_eco``). Runs 20 to 24 are
 the 1.2 GHz grade on its own RTL. Run 20 is the grade's tile at
 placement (+26.9 ps) and after routing, and run 21 the grade's top at
 placement on release 1.0's tile views, which decided that no stage

@@ -35,6 +35,42 @@ tfo_tile_fast,setup_slack_ns,0.058829
 tfo_tile_fast,synth_cells,25308
 tfo_tile_fast,timed_endpoints,15128
 tfo_tile_fast,wire_length_um,119231
+tfo_tile_fast_spread,bench_pass_cycles,2048
+tfo_tile_fast_spread,bench_run_cycles,19845
+tfo_tile_fast_spread,bench_turnaround_cycles,0
+tfo_tile_fast_spread,bench_virus_end_ns,16423.1
+tfo_tile_fast_spread,bench_virus_start_ns,14717.4
+tfo_tile_fast_spread,bench_window_cycles,2055
+tfo_tile_fast_spread,cell_area_um2,3939.03
+tfo_tile_fast_spread,core_area_um2,6865.43
+tfo_tile_fast_spread,die_area_um2,7249.18
+tfo_tile_fast_spread,excepted_endpoints,0
+tfo_tile_fast_spread,exceptions,2
+tfo_tile_fast_spread,hold_slack_ns,0.008521
+tfo_tile_fast_spread,period_ns,0.8333
+tfo_tile_fast_spread,power_mw,18.3298
+tfo_tile_fast_spread,setup_slack_ns,0.056194
+tfo_tile_fast_spread,synth_cells,25308
+tfo_tile_fast_spread,timed_endpoints,15128
+tfo_tile_fast_spread,wire_length_um,119477
+tfo_tile_fast_straps,bench_pass_cycles,2048
+tfo_tile_fast_straps,bench_run_cycles,19845
+tfo_tile_fast_straps,bench_turnaround_cycles,0
+tfo_tile_fast_straps,bench_virus_end_ns,16423.1
+tfo_tile_fast_straps,bench_virus_start_ns,14717.4
+tfo_tile_fast_straps,bench_window_cycles,2055
+tfo_tile_fast_straps,cell_area_um2,3939.03
+tfo_tile_fast_straps,core_area_um2,6865.43
+tfo_tile_fast_straps,die_area_um2,7249.18
+tfo_tile_fast_straps,excepted_endpoints,0
+tfo_tile_fast_straps,exceptions,2
+tfo_tile_fast_straps,hold_slack_ns,0.009607
+tfo_tile_fast_straps,period_ns,0.8333
+tfo_tile_fast_straps,power_mw,18.3202
+tfo_tile_fast_straps,setup_slack_ns,0.058079
+tfo_tile_fast_straps,synth_cells,25308
+tfo_tile_fast_straps,timed_endpoints,15128
+tfo_tile_fast_straps,wire_length_um,119386
 tfo_tile_ir,bench_pass_cycles,2048
 tfo_tile_ir,bench_run_cycles,19744
 tfo_tile_ir,bench_turnaround_cycles,28
@@ -127,6 +163,25 @@ tfo_top_fast,setup_slack_ns,0.039087
 tfo_top_fast,synth_cells,18297
 tfo_top_fast,timed_endpoints,32704
 tfo_top_fast,wire_length_um,236606
+tfo_top_fast_straps,bench_pass_cycles,2048
+tfo_top_fast_straps,bench_run_cycles,19845
+tfo_top_fast_straps,bench_turnaround_cycles,0
+tfo_top_fast_straps,bench_virus_end_ns,16423.1
+tfo_top_fast_straps,bench_virus_start_ns,14717.4
+tfo_top_fast_straps,bench_window_cycles,2055
+tfo_top_fast_straps,cell_area_um2,3887.09
+tfo_top_fast_straps,core_area_um2,107810
+tfo_top_fast_straps,die_area_um2,118671
+tfo_top_fast_straps,excepted_endpoints,2986
+tfo_top_fast_straps,exceptions,27
+tfo_top_fast_straps,hold_slack_ns,0.008647
+tfo_top_fast_straps,max_delays_ns,0.8333
+tfo_top_fast_straps,period_ns,0.8333
+tfo_top_fast_straps,power_mw,191.392
+tfo_top_fast_straps,setup_slack_ns,0.039305
+tfo_top_fast_straps,synth_cells,18297
+tfo_top_fast_straps,timed_endpoints,32704
+tfo_top_fast_straps,wire_length_um,236606
 tfo_top_straps,bench_pass_cycles,2048
 tfo_top_straps,bench_run_cycles,19744
 tfo_top_straps,bench_turnaround_cycles,28
