@@ -260,8 +260,27 @@ exactly the packed layout, views and constraints and that the pin lists
 equal the committed ``floorplan/tfo_tile_fast_pins.txt`` and
 ``tfo_top_fast_pins.txt`` (``runs/excerpts/grade_handoff.txt``).
 
-9. Not run
-==========
+9. Release 1.0 unchanged
+========================
+
+``make signoff-build`` ran from an empty build folder in a fresh clone
+of commit ``7cc3690``, which holds the grade's ECO targets and the
+parametrized release ECO targets, in 10 minutes.
+``runs/probes/release_compare.py`` compared its results with release
+1.0's hand-off manifests and with the clean release build::
+
+   release compare: 10 manifest files, 10 equal
+   release compare: equal to the reference build: 58 .v, 15 .def, 4 .lef, 12 .lib
+   release compare: PASS
+
+Every netlist, DEF, abstract and timing view of release 1.0, its ECO
+stages included, is byte for byte the same. The GDS and SPEF files hold
+the time they were written and were not compared. The commands of
+every release target that the grade's changes touch were also compared
+with ``make -n`` before and after, and are equal.
+
+10. Not run
+===========
 
 ``make signoff-fast`` ran on the working build folder, not from a fresh
 clone with an empty one. The top's straps goal is loose, as section 5
