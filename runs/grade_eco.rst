@@ -237,18 +237,24 @@ Eleven further draws of the final tile (``--only drc --seed`` 1 to 11,
 all with 0 violations (``runs/excerpts/grade_drc_draws.txt``, union by
 ``runs/probes/drc_windows.py``). Seeds 1 and 2 read the GDS of the
 stage's first run, and the others the GDS that ``make signoff-fast``
-wrote again from the same DEF. Further draws of the final top
-(``--only drc --seed`` 1 to 3, ``-j 3``) ran beside the other runs;
-with seed 1 the whole run's draw and it judged 351 of the top's 1,224
-places (28.7%), with 0 violations. Two windows of seed 1 fall on one
-place of the grid, which ``drc_windows.py`` marks as a failure of its
-count, so the union lies between 351 and 352.
+wrote again from the same DEF. Three further draws of the final top
+(``--only drc --seed`` 1 to 3, ``-j 3``, about 75 minutes each beside
+the other runs) judged, with the whole run's draw, 517 to 519 of the
+top's 1,224 places (42.2% to 42.4%), all with 0 violations, more than
+the 36% of release 1.0's top. Two windows of seeds 1 and 2 each fall on
+one place of the grid, which ``drc_windows.py`` marks as a failure of
+its count, hence the range. The rest of the top was not judged by the
+deck.
 
 ``signoff run --release`` on ``tfo_tile_fast_spread``, after its whole
 run had recorded its row, ended ``SIGNOFF PASS`` with 29 checks, its
 record check comparing 20 figures with ``runs/signoff.csv``
 (``runs/excerpts/grade_release.txt``). The same run on
-``tfo_top_fast_straps`` was started after its whole run.
+``tfo_top_fast_straps``, after its whole run, ended ``SIGNOFF PASS``
+with 31 checks, its record check comparing 21 figures::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tfo_top_fast_straps: 31 passed; not applicable: antenna, rebuilt, faults
 
 8. Hand-off
 ===========
@@ -288,3 +294,5 @@ says. The top's strap regions took the tile's own drop from a trial run of
 the spread tile, which read the same 0.217% and 0.224% as its whole
 run. The section 4 figures of each stage come from the stages' own
 reports and analyses, not from whole runs; the whole runs are section 5.
+About 58% of the final top's DRC windows were not judged by the
+sign-off's deck (section 7).
