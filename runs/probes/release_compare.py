@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Compare a build of release 1.0 with its hand-off manifests and a reference build.
+"""Compare a build of a release with its hand-off manifests and a reference build.
 
 Every netlist, abstract and timing view that the hand-off manifests
 list (GDS and SPEF aside, which hold the time they were written) must
 have the manifest's SHA-256 in the build, and every netlist, DEF, LEF
-and Liberty file of both levels must equal the reference build's file
-of the same path (the own checks' results in final_checks/ aside,
-which the build does not make). A missing file or any difference fails
-(exit 1).
+and Liberty file of the levels named by --levels (release 1.0's two
+levels unless told) must equal the reference build's file of the same
+path (the own checks' results in final_checks/ aside, which the build
+does not make). A missing file or any difference fails (exit 1), and so
+does a level with no file to compare.
 """
 import argparse
 import hashlib
@@ -31,6 +32,8 @@ def main(argv=None):
     parser.add_argument("--build", required=True, help="the build folder under test")
     parser.add_argument("--reference", required=True, help="the reference build folder")
     parser.add_argument("--manifests", required=True, help="the committed hand-off manifests")
+    parser.add_argument("--levels", nargs="+", default=["tfo_tile", "tfo_top"],
+                        help="the levels' folders in both builds (default: tfo_tile tfo_top)")
     arguments = parser.parse_args(argv)
     failures = 0
 
@@ -50,8 +53,9 @@ def main(argv=None):
     print(f"release compare: {len(checked)} manifest files, {len(checked) - failures} equal")
 
     counts = {suffix: 0 for suffix in SUFFIXES}
-    for level in ("tfo_tile", "tfo_top"):
+    for level in arguments.levels:
         base = os.path.join(arguments.reference, level)
+        before = sum(counts.values()) + failures
         for root, folders, files in os.walk(base):
             folders[:] = [name for name in folders if name not in ("logs", "stamps", "final_checks")]
             for name in files:
@@ -68,6 +72,9 @@ def main(argv=None):
                     failures += 1
                 else:
                     counts[os.path.splitext(name)[1]] += 1
+        if sum(counts.values()) + failures == before:
+            print(f"FAIL: level {level} has no netlist, DEF, LEF or Liberty file in the reference build")
+            failures += 1
     print("release compare: equal to the reference build: "
           + ", ".join(f"{counts[suffix]} {suffix}" for suffix in SUFFIXES))
     if failures:
