@@ -390,9 +390,9 @@ tile's pins leave the order of ``floorplan/tile_pin_order.txt``.
 12.1 Differences from release 1.0
 ---------------------------------
 
-The 1.2 GHz grade is the same estimator with ``clk`` at 833.3 ps at SS
-(TFO Estimator Specification, section 12). Its RTL is selected by the
-define ``TFO_GRADE_FAST`` and its sign-off configurations are
+The 1.2 GHz grade, release 1.1, is the same estimator with ``clk`` at
+833.3 ps at SS (TFO Estimator Specification, section 12). Its RTL is
+selected by the define ``TFO_GRADE_FAST`` and its sign-off configurations are
 ``tfo_tile_fast`` and ``tfo_top_fast``. The items in which it differs
 from release 1.0 are given in the following table.
 
@@ -437,7 +437,9 @@ cycles at 833.3 ps, and the power window is that pass. The tile's power
 is given per instance, and the top's with its eight tiles and SRAMs.
 The grade's power figures come from the whole runs of its final
 layouts, ``tfo_tile_fast_spread`` and ``tfo_top_fast_straps``, in the
-run of ``make signoff-fast`` (``runs/grade_eco.rst``).
+clean run of ``make signoff-fast`` that signed off release 1.1
+(``runs/release_1_1.rst``); they equal those of the grade's earlier
+run (``runs/grade_eco.rst``).
 
 12.2 What stays the same
 ------------------------

@@ -44,9 +44,19 @@ Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC   
 26    tile      ECO, clocks, 1.2 GHz  +51.9    0        +8.7    0         0      27,199    grade_eco
 27    top       ECO, clock, straps,   +32.3    0        +8.8    0         0      27,084    grade_eco
                 1.2 GHz
+28    tile      clean, all ECOs,      +51.9    0        +8.7    0         0      27,199    release_1_1
+                1.2 GHz
+29    top       clean, all ECOs,      +32.3    0        +8.8    0         0      27,084    release_1_1
+                1.2 GHz
 ====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 25 to 27 are
+Cell counts of the top leave out the eight tiles. Runs 28 and 29 are
+the clean ``make signoff-fast`` of release 1.1, from a fresh clone of
+``390e4ce`` with an empty build folder: the grade's frozen levels and
+its ECO stages rebuilt from committed files, with netlists, DEFs and
+views identical to those of runs 22 to 27, and their figures are those
+of the last ECO stage of each level. All five of the grade's sign-off
+configurations ended ``SIGNOFF PASS`` in that run. Runs 25 to 27 are
 the grade's ECO stages on its frozen levels, applied in this order: the
 tile's straps over run 22, its clock-cell moves over run 25, and the
 top's clock fix and straps over run 24 with run 26's views. Their slack
