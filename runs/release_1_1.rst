@@ -321,16 +321,41 @@ record check comparing 20 of 20 figures with ``runs/signoff.csv``::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tfo_tile_fast_spread: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-The same run on ``tfo_top_fast_straps``, and two further DRC draws of
-the final top (``--only drc --seed`` 4 and 5, ``-j 3``), were started on
-the clean build after ``make`` ended, or beside its last hour, as
-section 1 gives; their results follow when they end.
+The same run on ``tfo_top_fast_straps`` (``--out
+build/signoff/tfo_top_fast_straps_release``) ran from 19:14:11, after
+``make`` had ended, to 21:00:42, beside the DRC draw of seed 5 and a CI
+run of the project. It ended ``SIGNOFF PASS`` with 31 checks, its level
+check reading the tile's release run above
+(``build/signoff/tfo_tile_fast_spread_release``, ``PASS``) and its record
+check comparing 21 of 21 figures::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tfo_top_fast_straps: 31 passed; not applicable: antenna, rebuilt, faults
+
+So both final levels of release 1.1 pass the release bars on the clean
+build, with nothing open in their runs.
+
+Two further DRC draws of the final top ran on the clean build,
+``signoff run signoff/tfo_top_fast_straps.toml --only drc --seed N -j 3
+--out build/signoff/drc_top_fast_seedN``: seed 4 from 18:50:39 to
+20:18:18, beside the end of the top runs and the own scripts, and seed
+5 from 19:14:11 to 20:43:56, after ``make`` had ended. Each judged 245
+windows and found 0 violations. ``runs/probes/drc_windows.py`` counted
+the union of the clean whole run's draw, the draws of seeds 1 to 3 on
+the working build's identical layout (``runs/grade_eco.rst``, section
+7) and these two: 639 of the top's 1,224 places (52.2%), or up to 641,
+since two windows of seeds 1 and 2 each fall on a place already taken,
+which the script marks as a failure of its count. Before these draws
+517 to 519 (about 42%) had been judged. About 48% of the grade top's
+windows remain unjudged by the sign-off's deck; the tile's were all
+judged before.
 
 10. Not run, and open
 =====================
 
 Release 1.1 leaves open what the grade's records list, each with its
-reason, none of it changed by the clean run:
+reason; the clean run changed none of it, and its further DRC draws
+only the share of the top's windows judged:
 
 * The goal of ``tfo_top_fast_straps`` on the top's own drop (1.25%) is
   loose against the measured 0.614%, because a trial of the top before
@@ -355,9 +380,9 @@ reason, none of it changed by the clean run:
 * The sign-off's DRC deck judges a draw of windows of about 10 um, not
   the whole die: 36 of the grade tile's 84 and 245 of the grade top's
   1,224 in each whole run. With the eleven further draws of the tile,
-  every one of its windows has been judged, and with three further
-  draws of the top 517 to 519 of its windows (about 42%), all with 0
-  violations (``runs/grade_eco.rst``, section 7); the rest of the top
-  was not judged by that deck.
+  every one of its windows has been judged, and with five further
+  draws of the top, two of them on the clean build, 639 to 641 of its
+  windows (about 52%), all with 0 violations (section 9); the rest of
+  the top was not judged by that deck.
 * The ``tool:`` row of ``signoff/pending`` is release 1.0's and stays
   open (section 8).
