@@ -52,9 +52,12 @@ load_ff = 4
 figure = "bench_max_pass_cycles"
 max = 2100
 
+# The requirement bounds the turnaround from a pass's last capture-buffer
+# read to the next pass's first read at 40 cycles; the figure counts the
+# cycles between the two reads, which is that distance minus one.
 [[goal]]
 figure = "bench_max_turnaround_cycles"
-max = 40
+max = 39
 
 [[goal]]
 figure = "bench_max_window_cycles"
