@@ -23,6 +23,7 @@ module tfo_ingress_fifo #(
   output logic        read_last,
   output logic        read_first,
   output logic        read_hold,
+  output logic        read_cut_start,
   input  logic        read_pop
 );
 
@@ -44,8 +45,12 @@ module tfo_ingress_fifo #(
   logic              write_accept;
   logic [PTR_W-1:0]  write_ptr;
   logic [PTR_W-1:0]  write_ptr_next;
+  logic [PTR_W-1:0]  write_gray_local;
+  logic [PTR_W-1:0]  write_gray_delay;
   logic [PTR_W-1:0]  write_gray;
   logic [PTR_W-1:0]  read_gray_seen;
+  logic [1:0]        start_recent;
+  logic              cut_start;
 
   logic              read_reset_active;
   logic              read_ack;
@@ -80,7 +85,7 @@ module tfo_ingress_fifo #(
     );
   end
 
-  assign write_full    = write_gray == {~read_gray_seen[PTR_W-1:PTR_W-2], read_gray_seen[PTR_W-3:0]};
+  assign write_full    = write_gray_local == {~read_gray_seen[PTR_W-1:PTR_W-2], read_gray_seen[PTR_W-3:0]};
   assign s_axis_tready = ~write_hold & ~write_full;
   assign write_accept  = s_axis_tvalid & s_axis_tready;
 
@@ -89,11 +94,42 @@ module tfo_ingress_fifo #(
 
   always_ff @(posedge s_axis_aclk) begin
     if (write_hold) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
+      write_ptr        <= '0;
+      write_gray_local <= '0;
     end else if (write_accept) begin
-      write_ptr  <= write_ptr_next;
-      write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+      write_ptr        <= write_ptr_next;
+      write_gray_local <= write_ptr_next ^ (write_ptr_next >> 1);
+    end
+  end
+
+  // Published pointer
+  // A word is published two edges after it is taken, and publishing stops
+  // while the synchronized s_axis_aresetn is low, so the words taken at
+  // the two edges after the reset is first sampled never reach the
+  // decoder. The pointer is cleared only while the read side is known to
+  // be held, so that the clear cannot be read as new words.
+  always_ff @(posedge s_axis_aclk) begin
+    write_gray_delay <= write_gray_local;
+  end
+
+  always_ff @(posedge s_axis_aclk) begin
+    if (read_reset_seen || read_ack_seen) begin
+      write_gray <= '0;
+    end else if (ingress_rst_n) begin
+      write_gray <= write_gray_delay;
+    end
+  end
+
+  // Packet starts among the words not yet published, kept while the
+  // reset is seen, so that the decoder counts a packet whose header was
+  // taken after the fall
+  always_ff @(posedge s_axis_aclk) begin
+    start_recent <= {start_recent[0], write_accept & packet_start};
+  end
+
+  always_ff @(posedge s_axis_aclk) begin
+    if (!write_reset_active) begin
+      cut_start <= |start_recent;
     end
   end
 
@@ -137,7 +173,8 @@ module tfo_ingress_fifo #(
     read_ack <= write_reset_seen;
   end
 
-  assign read_hold = ~rst_n | write_reset_seen;
+  assign read_hold      = ~rst_n | write_reset_seen;
+  assign read_cut_start = cut_start;
 
   for (genvar bit_index = 0; bit_index < PTR_W; bit_index++) begin : g_write_gray_sync
     tfo_sync u_sync (

@@ -17,6 +17,7 @@ module tfo_packet_decoder
   input  logic                  in_last,
   input  logic                  in_first,
   input  logic                  in_restart,
+  input  logic                  in_cut_start,
   output logic                  in_pop,
 
   // Job figures
@@ -73,6 +74,11 @@ module tfo_packet_decoder
   state_t       state;
   logic         word_taken;
   logic         drop_event;
+  logic         header_waiting;
+  logic         restart_seen;
+  logic         cut_event;
+  logic [1:0]   drop_add;
+  logic [8:0]   dropped_sum;
   logic         header_window;
   logic         header_known;
   logic         window_open;
@@ -215,7 +221,7 @@ module tfo_packet_decoder
   always_comb begin
     drop_event = 1'b0;
     if (in_restart) begin
-      drop_event = state inside {REFERENCE, WINDOW_HEAD1, WINDOW_HEAD2, WINDOW_DATA};
+      drop_event = state inside {REFERENCE, WINDOW_HEAD1, WINDOW_HEAD2, WINDOW_DATA} | header_waiting;
     end else if (word_taken) begin
       case (state)
         HEADER:       drop_event = in_last | ~header_known;
@@ -228,17 +234,39 @@ module tfo_packet_decoder
     end
   end
 
+  // A header left unread in the FIFO, counted if a restart discards it.
+  // The FIFO's valid is already low in the restart cycle, so the header
+  // is remembered from the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_waiting <= 1'b0;
+    end else begin
+      header_waiting <= state inside {HUNT, HEADER} && in_valid && in_first && !in_pop && !in_restart;
+    end
+  end
+
+  // A packet whose header the FIFO took after s_axis_aresetn fell never
+  // reaches the decoder, so the FIFO flags it for the first restart cycle.
+  // The flag is stable from before the restart is seen until it ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_seen <= 1'b1;
+    end else begin
+      restart_seen <= in_restart;
+    end
+  end
+
+  assign cut_event   = in_restart & ~restart_seen & in_cut_start;
+  assign drop_add    = {1'b0, drop_event} + {1'b0, cut_event};
+  assign dropped_sum = (dropped_take ? 9'd0 : {1'b0, dropped_count}) + {7'd0, drop_add};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_count <= '0;
-    end else if (drop_event) begin
-      if (dropped_take) begin
-        dropped_count <= 8'd1;
-      end else if (dropped_count != 8'hFF) begin
-        dropped_count <= dropped_count + 8'd1;
-      end
-    end else if (dropped_take) begin
-      dropped_count <= '0;
+    end else if (dropped_sum[8]) begin
+      dropped_count <= 8'hFF;
+    end else begin
+      dropped_count <= dropped_sum[7:0];
     end
   end
 
