@@ -55,8 +55,10 @@ Estimator Specification, section 12).
        and in the spine. In shift those registers are scan flops, so the
        tiles' scan enables follow chain data and every tile's chains
        break.
-     - Both are static and never registered. They are buffered from
-       their ports to every tile and timed at 5 ns in ``shift``.
+     - Neither is registered. ``scan_en`` is static and buffered from
+       its port to every tile, and every mode's constraints hold it by
+       case analysis, so it is not timed and must be changed only while
+       the clocks are stopped. ``test_mode`` is removed (row S6).
      - Scan shift simulation through every chain of both levels on the
        routed netlists
    * - R4

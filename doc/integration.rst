@@ -244,7 +244,7 @@ Ports                               Input max   Input min   Output max  Output m
 ==================================  ==========  ==========  ==========  ==========
 every data and scan port (func)     566         20          566         0
 every data and scan port (shift)    3000        20          3000        0
-``scan_en`` (shift)                 3000        20          --          --
+``scan_en`` (every mode)            not timed   --          --          --
 ==================================  ==========  ==========  ==========  ==========
 
 9. Power

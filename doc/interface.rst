@@ -54,8 +54,9 @@ is low.
 ==================
 
 Every ingress packet starts with a header word, whose bits 31 to 28 give
-its type, and ends with ``s_axis_tlast`` on its last word. The types are
-listed in the following table.
+its type, and ends with ``s_axis_tlast`` on its last word. Header bits
+shown as 0 are ignored by the decoder. The types are listed in the
+following table.
 
 ======  =================  =====================  ============================
 Type    Name               Length (words)         Payload
@@ -92,10 +93,12 @@ Each reference word follows as four payload words, bits 31 to 0 first.
 Word ``w`` of the packet (0 to ``count_m1``) is written to the user's
 word ``(first + w) mod 64``. A reference word is written once all four of
 its payload words have arrived. If ``tlast`` comes early, the complete
-words already written stay written and the rest is dropped, and the packet counts as dropped. If ``tlast`` has not come on
-the last expected word, the words up to ``tlast`` are dropped, and the
-packet counts as dropped. A user's chips are unknown until they are
-loaded, because no reset clears the SRAM.
+words already written stay written and the rest is dropped, and the
+packet counts as dropped. If ``tlast`` has not come on the last expected
+word, every reference word of the packet is written, the words after the
+last expected one up to ``tlast`` are dropped, and the packet counts as
+dropped. A user's chips are unknown until they are loaded, because no
+reset clears the SRAM.
 
 2.2 Window
 ----------
@@ -134,8 +137,6 @@ A window is accepted only when ``tlast`` arrives exactly on its
 or not on that word, is discarded with its buffer released, and counts
 as dropped. Words after the 1,539th up to ``tlast`` are dropped.
 
-Header bits shown as 0 are ignored by the decoder.
-
 2.3 Packet start after a reset
 ------------------------------
 
@@ -155,7 +156,7 @@ decoder drops words until a marked word.
 A pass reads the 2,048 samples ``x[n]`` of one window once and evaluates
 ``16 x LANES`` hypotheses ``h = fi x LANES + d``, for the frequency index
 ``fi`` (0 to 15) and the delay index ``d`` (0 to ``LANES-1``). ``LANES``
-is 8. Tile ``t`` holds ``fi = 2t + k`` for ``k`` 0 and 1. Each
+is 7. Tile ``t`` holds ``fi = 2t + k`` for ``k`` 0 and 1. Each
 hypothesis has the frequency ``f = f0 + fi x fs`` and the delay
 ``tau = tau0 + d x s``, from the pass parameters ``f0``, ``fs``, ``tau0``
 and ``s``. All frequency sums wrap at 16 bits.
@@ -274,25 +275,28 @@ Word   Bits     Field               Meaning
 4      31:0     end_ts              see section 3.4
 =====  =======  ==================  ===========================================
 
-``seq`` is 0 for the first job after ``rst_n`` or memory BIST. A packet
-is counted in ``dropped`` when the decoder drops it, and the count is
-read when the job summary is formed, so a drop during a running job can
-land in that job's estimate or the next one. A packet cut by
-``s_axis_aresetn`` counts as dropped.
+``seq`` is 0 for the first job after ``rst_n`` or memory BIST.
+``dropped`` also counts afresh after ``rst_n`` or memory BIST, and the
+rest of a packet that either one cut is not counted. A packet is counted
+in ``dropped`` when the decoder drops it, and the count is read when the
+job summary is formed, so a drop during a running job can land in that
+job's estimate or the next one. A packet cut by ``s_axis_aresetn``
+counts as dropped.
 
 4.2 Surface dump
 ----------------
 
 The dump has a header word and then the data words, with ``tlast`` on
-the last. The header holds 8'hD5 in bits 63:56, ``seq`` in
-55:48, ``user`` in 47:46 and ``Nc`` in 45:42. The surface stores each
-magnitude in ``W`` bits, 32 for ``LANES`` up to 8 and otherwise its upper
-16 bits, so that a 128-bit surface word holds ``P = 128 / W`` of them and
-a pass fills ``Q = 16 x LANES / P`` words (32 for ``LANES`` 8). Coarse
-pass ``p`` fills surface words ``Qp`` to ``Qp + Q - 1``, and hypothesis
-``h`` lies in bits ``W(h mod P) + W - 1`` to ``W(h mod P)`` of word
-``Qp + h / P``. Each surface word leaves as two data words, bits 63:0
-first, so the dump has ``2 x Q x Nc`` data words.
+the last. The header holds 8'hD5 in bits 63:56, ``seq`` in 55:48,
+``user`` in 47:46 and ``Nc`` in 45:42, and its other bits are 0. The
+surface stores each magnitude in ``W`` bits, 32 for ``LANES`` up to 8
+and otherwise its upper 16 bits, so that a 128-bit surface word holds
+``P = 128 / W`` of them and a pass fills ``Q = 16 x LANES / P`` words
+(28 for ``LANES`` 7). Coarse pass ``p`` fills surface words ``Qp`` to
+``Qp + Q - 1``, and hypothesis ``h`` lies in bits ``W(h mod P) + W - 1``
+to ``W(h mod P)`` of word ``Qp + h / P``. Each surface word leaves as two
+data words, bits 63:0 first, so the dump has ``2 x Q x Nc`` data words
+(``56 x Nc``).
 
 5. Tile ports
 =============
@@ -378,12 +382,14 @@ both domains, the spine's reset pipeline and the opening of every clock
 gate.
 
 ==================  ==========================================  ================
-Reset               Minimum low time                            Clears
+Reset               Minimum time asserted                       Clears
 ==================  ==========================================  ================
-``rst_n``           64 ``clk`` cycles and 8 ``s_axis_aclk``     ``clk`` domain,
-                    cycles                                      ingress FIFO
-``s_axis_aresetn``  8 ``s_axis_aclk`` cycles and 64 ``clk``     ingress domain,
-                    cycles                                      ingress FIFO
+``rst_n``           low for 64 ``clk`` cycles and 8             ``clk`` domain,
+                    ``s_axis_aclk`` cycles                      ingress FIFO
+``s_axis_aresetn``  low for 8 ``s_axis_aclk`` cycles and 64     ingress domain,
+                    ``clk`` cycles                              ingress FIFO
+``mbist_en``        high for 64 ``clk`` cycles and 8            ``clk`` domain,
+                    ``s_axis_aclk`` cycles                      ingress FIFO
 ==================  ==========================================  ================
 
 6.2 What each reset does
@@ -395,7 +401,9 @@ the SRAMs are not cleared. ``m_axis_tvalid`` is low from at most 8
 ``clk`` cycles after ``rst_n`` falls until the reset ends. Between the
 fall of ``rst_n`` and the fall of ``s_axis_tready``, at most 4 ingress
 words are accepted, and they are dropped with the packet that they
-belong to. A packet cut by the reset is dropped whole.
+belong to. A packet cut by the reset is dropped whole. A rise of
+``mbist_en`` has the bounds that a fall of ``rst_n`` has on
+``m_axis_tvalid``, ``s_axis_tready`` and the words accepted.
 
 ``s_axis_aresetn`` alone empties the ingress FIFO and aborts the window
 or reference load being received. Jobs already queued, and windows
@@ -406,8 +414,13 @@ aborted packet.
 
 ``s_axis_tready`` is low while either domain is in reset, while memory
 BIST is enabled, and for at most 16 ``s_axis_aclk`` cycles after the last
-of these ends, while the FIFO is reinitialized. ``m_axis_tvalid`` is low
-while the ``clk`` domain is in reset and while memory BIST is enabled.
+of these ends, while the FIFO is reinitialized. Those cycles count from
+the first ``s_axis_aclk`` edge after the last reset input is released or
+``mbist_en`` falls. ``m_axis_tvalid`` is low while the ``clk`` domain is
+in reset and while memory BIST is enabled.
+
+A packet whose last words are still in the ingress FIFO when either reset
+begins may take effect or be dropped.
 
 6.3 Memory BIST
 ---------------
@@ -419,8 +432,10 @@ backgrounds of all zeros and all ones) on all five SRAMs at once.
 is set if memory ``i`` returned a wrong word. The bits are numbered
 ``u_capture_0``, ``u_capture_1``, ``u_reference``, ``u_surface_0`` and
 ``u_surface_1``. Both outputs hold until ``mbist_en`` falls or BIST
-starts again. BIST overwrites every SRAM, so the references must be
-loaded again after it.
+starts again, and both are 0 while ``mbist_en`` is low, from at most 8
+``clk`` cycles after it falls. BIST overwrites every SRAM, so the
+references must be loaded again after it. ``mbist_en`` without a run
+keeps the references, as ``rst_n`` does.
 
 7. Where requests meet
 ======================

@@ -36,9 +36,9 @@ correlates each one in ``LANES`` delay lanes, so a tile holds
 ``2 x LANES`` hypotheses and eight tiles cover 16 frequencies.
 
 A job runs 1 to 8 coarse passes, which step the first delay, and then 0
-to 2 fine passes around the coarse peak. With ``LANES`` at 8 a pass
-covers 128 hypotheses, the coarse grid is 16 frequencies by 64 delays
-and the fine grid 16 by 16.
+to 2 fine passes around the coarse peak. With ``LANES`` at 7 a pass
+covers 112 hypotheses, the coarse grid is 16 frequencies by 56 delays
+and the fine grid 16 by 14.
 
 Each capture buffer carries the job descriptor written from its
 window's header. At most two windows hold buffers at once, one whose
@@ -52,13 +52,13 @@ about 27 cycles later.
 1.3 Sizing parameter
 --------------------
 
-``LANES`` is the number of delay lanes per frequency. The plan is 8,
-and 6 to 12 are allowed, each lane adding 16 hypotheses to a pass. It
+``LANES``, the number of delay lanes per frequency, is 7. Values of 6
+to 12 are allowed, each lane adding 16 hypotheses to a pass. It
 is set once in the RTL, never overridden at instantiation, and fixed
 after the first synthesis to bring the tile nearest 26,000 cells. The
 surface stores 32-bit magnitudes up to 8 lanes and 16-bit magnitudes
 above, so that eight coarse passes always fit 256 words. The interface
-specification is written for 8 lanes.
+specification is written for 7 lanes.
 
 2. Processing pipeline
 ======================
@@ -136,7 +136,7 @@ start. The 333 cycles between the bound and the window period free the
 job's buffer before the header of the window after next, so that the
 next job starts as its own window lands.
 
-A pass unloads its coarse results on the return bus in 128 cycles,
+A pass unloads its coarse results on the return bus in 112 cycles,
 under the next pass. Ingress carries four samples in three words at
 122.88 MHz, so a window sent at the full rate lands in 1,539 words
 (about 13,280 cycles).
@@ -243,7 +243,7 @@ Ports                                  Input max  Input min  Output max  Output 
 ``rst_n``, ``tile_id``, ``bc_*``,      566        20         566         0
 ``rt_*``, scan (func)
 All data ports (shift, 5 ns)           3000       20         3000        0
-``scan_en`` (shift)                    3000       20         --          --
+``scan_en`` (every mode)               not timed  --         --          --
 =====================================  =========  =========  ==========  ==========
 
 5.4 Resets
@@ -309,9 +309,10 @@ memory BIST     ``mbist``  ``mbist_en`` 1, ``scan_en`` 0   ``clk``, ``s_axis_acl
 
 ``scan_en`` is static in every mode. It is buffered from its port to
 every tile and spine stage and never registered, because in ``shift``
-every flip-flop shifts chain data. It is timed at 5 ns in ``shift``.
-The synchronized ``mbist_en`` holds the functional logic of both domains
-in reset.
+every flip-flop shifts chain data. Every mode's constraints hold it by
+case analysis, so it is not timed, and it must be changed only while
+the clocks are stopped. The synchronized ``mbist_en`` holds the
+functional logic of both domains in reset.
 
 6. Scan
 =======
@@ -661,17 +662,17 @@ three are defined in section 3.4 of the interface specification. Each
 is the largest in its run, and the limit holds the largest over all
 runs.
 
-=====================  ====================================  =============
+=====================  ====================================  ======================================
 Figure                 Meaning                               Limit
-=====================  ====================================  =============
+=====================  ====================================  ======================================
 ``pass_cycles``        longest pass                          2,100
-``turnaround_cycles``  longest turnaround within a job       40
+``turnaround_cycles``  longest turnaround within a job       39 (40 from read to read, section 2.2)
 ``window_cycles``      longest window time                   35,000
 ``run_cycles``         ``clk`` cycles of the run             under 20,000
                                                              (``workload``)
 ``virus_start_ns``     coarse pass's first read (workload)   power window
 ``virus_end_ns``       fine pass's last read (workload)      power window
-=====================  ====================================  =============
+=====================  ====================================  ======================================
 
 11.2 Sign-off
 -------------
