@@ -98,12 +98,13 @@ ci-early-tile-fast: ci-flow-tile-fast
 	$(SIGNOFF) run signoff/tfo_tile_fast.toml --early build/tfo_tile_fast/placed.def -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/early_tile_fast
 
-# The top's synthesis comes from its flow above
+# The placed top comes from its flow above, so its taps, exceptions and
+# scan output delays are judged too
 ci-early-top: ci-flow-top
-	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
+	$(SIGNOFF) run signoff/tfo_top.toml --early build/tfo_top/placed.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
 
 ci-early-top-fast: ci-flow-top-fast
-	$(SIGNOFF) run signoff/tfo_top_fast.toml --early build/tfo_top_fast/synth.v -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tfo_top_fast.toml --early build/tfo_top_fast/placed.def -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/early_top_fast
 
 
