@@ -179,9 +179,9 @@ signoff-checks:
 # Whole build and sign-off of the 1.2 GHz grade, outside CI
 # ---------------------------------------------------------------------
 # The same steps as release 1.0's on the grade's frozen levels: the
-# tile's straps, its clock cells, the top's clock fix and straps over
-# the final tile, every grade configuration whole, and the own scripts
-# on the final layouts, with hot spots at the frozen grade's thresholds.
+# tile's straps, its clock cells, the top's straps over the final tile,
+# every grade configuration whole, and the own scripts on the final
+# layouts, with hot spots at the frozen grade's thresholds.
 FAST_TILE_CONFIGS = tfo_tile_fast tfo_tile_fast_straps tfo_tile_fast_spread
 FAST_TOP_CONFIGS  = tfo_top_fast tfo_top_fast_straps
 FAST_FINAL_TILE   = build/tfo_tile_fast/spread
@@ -202,7 +202,6 @@ signoff-fast-build:
 	$(MAKE) --no-print-directory eco-ir-tile-fast
 	$(MAKE) --no-print-directory eco-ir-gds-tile-fast eco-ir-views-tile-fast
 	$(MAKE) --no-print-directory spread-clocks-tile-fast spread-gds-tile-fast spread-views-tile-fast
-	$(MAKE) --no-print-directory eco-clock-top-fast
 	$(MAKE) --no-print-directory eco-straps-top-fast eco-straps-gds-top-fast eco-straps-views-top-fast
 
 signoff-fast-runs:

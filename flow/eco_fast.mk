@@ -60,23 +60,38 @@ $(addsuffix -top-fast,$(FAST_IR_EXTRAS)):
 	@$(MAKE) --no-print-directory BLOCK=tfo_top_fast top-$(@:-top-fast=)
 
 # ---------------------------------------------------------------------
-# Top clock fix and straps
+# Top straps
 # ---------------------------------------------------------------------
-# The clock fix acts on the frozen top first, and the straps are drawn on
-# its result over the final tile. The strap regions are a committed
-# table from the drop above the tile (eco-straps-spots-top-fast).
+# The straps are drawn on the final top over the final tile. The strap
+# regions are a committed table from the drop above the tile
+# (eco-straps-spots-top-fast).
 # The tile's own drop comes from the final tile's whole run, and the
 # maps are red at the worst share above the tile before the straps (%).
-FAST_CLOCK_DIR    = $(FAST_TOP_DIR)/clock
 FAST_TILE_IR     ?= build/signoff/tfo_tile_fast_spread/ir
 FAST_TOP_MAP_SCALE ?= 0.467
 FAST_TOP_ECO_VARS = ECO_TOP_BLOCK=tfo_top_fast ECO_TOP_TILE_DIR=$(FAST_TILE_DIR)/spread \
                     ECO_TOP_TILE_IR=$(FAST_TILE_IR) ECO_TOP_MAP_SCALE=$(FAST_TOP_MAP_SCALE) \
-                    ECO_TOP_INPUT=$(FAST_CLOCK_DIR)/tfo_top.def ECO_TOP_OUTPUT=$(FAST_TOP_DIR)/straps \
+                    ECO_TOP_INPUT=$(FAST_TOP_DIR)/final/tfo_top.def ECO_TOP_OUTPUT=$(FAST_TOP_DIR)/straps \
                     ECO_TOP_IR_BEFORE=$(FAST_TOP_DIR)/combined_ir_top_eco_before \
                     ECO_TOP_IR_AFTER=$(FAST_TOP_DIR)/combined_ir_top_eco \
                     ECO_TOP_SPOTS=floorplan/eco/tfo_top_fast_spots.tsv \
                     ECO_TOP_HOT_SPOTS=$(FAST_HOT_SPOTS)
+
+FAST_TOP_ECO_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-views eco-straps-ir
+
+.PHONY: $(addsuffix -top-fast,$(FAST_TOP_ECO_TARGETS))
+$(addsuffix -top-fast,$(FAST_TOP_ECO_TARGETS)):
+	@$(MAKE) --no-print-directory $(@:-top-fast=-top) $(FAST_TOP_ECO_VARS)
+
+# ---------------------------------------------------------------------
+# Top clock fix, outside the build
+# ---------------------------------------------------------------------
+# The resize of the buffer that feeds the first capture SRAM's clock
+# buffer was needed by the grade top of release 1.1 (59.1 ps at SS). The
+# top that the build makes now has 44.9 ps there and 46.4 ps at worst,
+# and the script fails on it because it lowers no slew, so no build or
+# CI target runs it.
+FAST_CLOCK_DIR    = $(FAST_TOP_DIR)/clock
 
 .PHONY: eco-clock-top-fast top-eco-clock
 eco-clock-top-fast:
@@ -92,9 +107,3 @@ top-eco-clock:
 	  || { tail -n 20 $(FAST_CLOCK_DIR)/clock_fix.log; exit 1; }
 	@grep -E '^(FAIL|clock fix):' $(FAST_CLOCK_DIR)/clock_fix.log
 endif
-
-FAST_TOP_ECO_TARGETS = eco-straps-spots eco-straps eco-straps-gds eco-straps-views eco-straps-ir
-
-.PHONY: $(addsuffix -top-fast,$(FAST_TOP_ECO_TARGETS))
-$(addsuffix -top-fast,$(FAST_TOP_ECO_TARGETS)):
-	@$(MAKE) --no-print-directory $(@:-top-fast=-top) $(FAST_TOP_ECO_VARS)

@@ -10,8 +10,8 @@ patience = 4
 # ---------------------------------------------------------------------
 # Built views
 # ---------------------------------------------------------------------
-# The clock fix resizes one clock buffer, and the strap ECO changes only
-# supply metal, so synthesis is the frozen grade top's.
+# The strap ECO changes only supply metal and the routes of the signal
+# nets in its way, so synthesis is the grade top's.
 [files]
 synth = "build/tfo_top_fast/synth.v"
 def   = "build/tfo_top_fast/straps/tfo_top.def"
@@ -20,15 +20,10 @@ gds   = "build/tfo_top_fast/straps/tfo_top.gds"
 # ---------------------------------------------------------------------
 # Frozen top
 # ---------------------------------------------------------------------
-# The base layers are not kept, because the resized clock buffer and
-# the fill beside it change the cells under the routes. The placement
-# check counts no resize in place and leaves fill out, so no cell is
-# listed as an exception (a trial run failed on the listed buffer as a
-# name that matches no change).
 [frozen]
 start  = "build/tfo_top_fast/final/tfo_top.def"
-keep   = ["logic", "pins", "pin_order", "outline", "placement"]
-reason = "the clock fix resizes the buffer that feeds the first capture SRAM's clock buffer from BUFx8 to BUFx12f in place, to bring the slew at that buffer's input from 59.1 to 45.0 ps at SS, and reroutes its two nets; the IR ECO then adds M7 straps over the tiles where the drop above them peaks, with V6 arrays onto the tiles' M6 supply pins and V7 arrays up to M8, and V6 arrays at every crossing of an M7 strap with a tile supply pin that had none; no other cell is moved, resized, added or removed apart from fill"
+keep   = ["logic", "pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "the IR ECO adds M7 straps over the tiles where the drop above them peaks, with V6 arrays onto the tiles' M6 supply pins and V7 arrays up to M8, and V6 arrays at every crossing of an M7 strap with a tile supply pin that had none; it moves, resizes, adds or removes no cell"
 
 # ---------------------------------------------------------------------
 # Macros
