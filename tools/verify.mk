@@ -123,6 +123,40 @@ gate-check:
 	exit $$status
 
 # ---------------------------------------------------------------------
+# Ingress reset cases in RTL simulation
+# ---------------------------------------------------------------------
+# The cases' bench takes the top-level bench's sources without that bench
+# and the gate checks bound to it, and the kit's clock gate model. Each
+# case runs alone and passes only with simulator status 0, its own pass
+# line, the bench's pass line and no ERROR line.
+INGRESS_BENCH     ?= tb/tfo_ingress_reset_tb.sv
+INGRESS_DIR        = $(VERIFY_DIR)/ingress_reset
+INGRESS_PERIOD_NS ?= $(GATE_PERIOD_NS)
+INGRESS_CASES     ?= held_header last_word last_two_words reference_word header_at_fall
+
+.PHONY: ingress-reset
+ingress-reset:
+	$(call need_files,$(GATE_SOURCES) $(GATE_CELLS) $(INGRESS_BENCH),$@)
+	@mkdir -p $(INGRESS_DIR)
+	@grep -v -e '^tb/tfo_tb\.sv$$' -e '^tb/tfo_gate_check\.sv$$' $(GATE_SOURCES) > $(INGRESS_DIR)/sources.f
+	@echo $(INGRESS_BENCH) >> $(INGRESS_DIR)/sources.f
+	@start=$$(date +%s); status=0; \
+	for name in $(INGRESS_CASES); do \
+	  log=$(INGRESS_DIR)/$$name.log; \
+	  $(sim_run) -f $(INGRESS_DIR)/sources.f -v $(GATE_CELLS) --top tfo_ingress_reset_tb $(SIM_OPTIONS) \
+	    +test=$$name +period_ns=$(INGRESS_PERIOD_NS) > $$log 2>&1 \
+	    || { echo "ingress-reset: FAIL, $$name ended with simulator status $$?, see $$log"; status=1; continue; }; \
+	  grep -m 4 '^ERROR ' $$log || true; \
+	  grep '^CASE ' $$log || true; \
+	  if grep -q '^ERROR ' $$log || ! grep -q "^CASE $$name PASS" $$log || ! grep -q '^INGRESS RESET PASS' $$log; then \
+	    echo "ingress-reset: FAIL, $$name, see $$log"; status=1; \
+	  fi; \
+	done; \
+	echo "ingress-reset: $$(( $$(date +%s) - start )) s at clk $(INGRESS_PERIOD_NS) ns"; \
+	if [ $$status -eq 0 ]; then echo "ingress-reset: PASS, every case"; fi; \
+	exit $$status
+
+# ---------------------------------------------------------------------
 # 1.2 GHz grade
 # ---------------------------------------------------------------------
 # Each check runs in the make of a grade level, whose settings give the
@@ -140,7 +174,8 @@ FAST_GATE_PERIOD_NS ?= 0.8333
 # The grade's virus case, as its design files give it
 FAST_GATE_RUNS      ?= $(filter-out workload,$(GATE_RUNS)) workload,+cases=tests/cases_fast
 
-.PHONY: scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast gate-check-fast
+.PHONY: scan-sim-tile-fast scan-sim-top-fast reset-sim-tile-fast reset-sim-top-fast gate-check-fast \
+        ingress-reset-fast
 scan-sim-tile-fast reset-sim-tile-fast:
 	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_tile_fast $(@:-fast=)
 
@@ -150,3 +185,7 @@ scan-sim-top-fast reset-sim-top-fast:
 gate-check-fast:
 	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast GATE_PERIOD_NS=$(FAST_GATE_PERIOD_NS) \
 	  GATE_RUNS="$(FAST_GATE_RUNS)" gate-check
+
+ingress-reset-fast:
+	@$(MAKE) --no-print-directory $(FAST_VERIFY_VARS) BLOCK=tfo_top_fast INGRESS_PERIOD_NS=$(FAST_GATE_PERIOD_NS) \
+	  ingress-reset
