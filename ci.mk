@@ -13,10 +13,10 @@ ifndef BLOCK
 
 # Release 1.0 and the 1.2 GHz grade are checked side by side (make -j).
 # Within a level the steps that share a build folder follow one another.
-CI_RELEASE = ci-model ci-gates ci-function-top ci-function-tile ci-flow-tile ci-flow-top \
-             ci-equiv-tile ci-early-tile ci-early-top
-CI_FAST    = ci-gates-fast ci-function-top-fast ci-function-tile-fast ci-flow-tile-fast \
-             ci-flow-top-fast ci-equiv-tile-fast ci-early-tile-fast ci-early-top-fast
+CI_RELEASE = ci-model ci-gates ci-ingress-reset ci-function-top ci-function-tile ci-flow-tile \
+             ci-flow-top ci-equiv-tile ci-early-tile ci-early-top
+CI_FAST    = ci-gates-fast ci-ingress-reset-fast ci-function-top-fast ci-function-tile-fast \
+             ci-flow-tile-fast ci-flow-top-fast ci-equiv-tile-fast ci-early-tile-fast ci-early-top-fast
 
 .PHONY: ci $(CI_RELEASE) $(CI_FAST) ci-views-tile ci-views-tile-fast
 
@@ -37,6 +37,15 @@ ci-gates:
 
 ci-gates-fast:
 	$(MAKE) --no-print-directory gate-check-fast
+
+# ---------------------------------------------------------------------
+# Ingress reset cases, in RTL simulation
+# ---------------------------------------------------------------------
+ci-ingress-reset:
+	$(MAKE) --no-print-directory ingress-reset
+
+ci-ingress-reset-fast:
+	$(MAKE) --no-print-directory ingress-reset-fast
 
 # ---------------------------------------------------------------------
 # Lock, design rules, bench, coverage and mutants of every level
