@@ -278,6 +278,12 @@ A reset of one domain alone behaves as follows:
   SRAMs are not cleared.
 * ``s_axis_aresetn`` aborts the window or reference load being
   received. Jobs already queued and windows already captured continue.
+  The ingress FIFO publishes a word to the decoder two ``s_axis_aclk``
+  edges after taking it and stops publishing while the synchronized
+  reset is low, so the words taken after the reset falls never reach
+  the decoder. The packet that the reset cuts counts once as dropped,
+  whether the decoder was reading it, held its header for want of a
+  capture buffer, or never saw its header.
 
 No port accepts a transfer while the logic behind it is in reset. The
 bounds on ``s_axis_tready`` and ``m_axis_tvalid`` around each reset,
