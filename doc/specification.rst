@@ -1007,7 +1007,7 @@ The grade's hot spots are judged at 80% of its frozen design's worst
 drop over both levels, 0.623% on VDD and 0.600% on VSS, pinned as the
 thresholds of every later analysis. The frozen grade has 1,109 VDD and
 2,377 VSS cells at or above them. The grade takes release 1.0's three
-ECO stages in the same order, each on the stage before it, with the
+IR ECO stages in the same order, each on the stage before it, with the
 drop it aims at given in the following table.
 
 ==================  ========================================  =================================
@@ -1019,9 +1019,8 @@ tile straps         M5 and M6 straps over the grade's         no hot cell over b
 tile clock cells    clock buffers and gates moved off         no hot cell over both levels;
                     crowded rail segments, resized only       tile's own drop at most 0.235%
                     where a move costs slew
-top clock fix and   the first capture SRAM's clock feed       top clock-pin slew well within
-straps              resized at its cause; M7 straps and V6    60 ps; top's own drop at most
-                    and V7 arrays over every tile             1.25%
+top straps          M7 straps and V6 and V7 arrays over       top's own drop at most 1.25%
+                    every tile
 ==================  ========================================  =================================
 
 The aims of the tile stages come from trial runs of each stage, and the
