@@ -1,9 +1,9 @@
 name,figure,value
 tfo_tile,bench_pass_cycles,2048
-tfo_tile,bench_run_cycles,19744
+tfo_tile,bench_run_cycles,19762
 tfo_tile,bench_turnaround_cycles,28
-tfo_tile,bench_virus_end_ns,18611
-tfo_tile,bench_virus_start_ns,14721.3
+tfo_tile,bench_virus_end_ns,18627.9
+tfo_tile,bench_virus_start_ns,14738.3
 tfo_tile,bench_window_cycles,4131
 tfo_tile,cell_area_um2,3741.16
 tfo_tile,core_area_um2,6503.38
@@ -12,16 +12,16 @@ tfo_tile,excepted_endpoints,0
 tfo_tile,exceptions,2
 tfo_tile,hold_slack_ns,0.009798
 tfo_tile,period_ns,0.9434
-tfo_tile,power_mw,15.112
+tfo_tile,power_mw,15.1112
 tfo_tile,setup_slack_ns,0.059169
 tfo_tile,synth_cells,23524
 tfo_tile,timed_endpoints,14684
 tfo_tile,wire_length_um,118205
 tfo_tile_fast,bench_pass_cycles,2048
-tfo_tile_fast,bench_run_cycles,19845
+tfo_tile_fast,bench_run_cycles,19865
 tfo_tile_fast,bench_turnaround_cycles,0
-tfo_tile_fast,bench_virus_end_ns,16423.1
-tfo_tile_fast,bench_virus_start_ns,14717.4
+tfo_tile_fast,bench_virus_end_ns,16439.8
+tfo_tile_fast,bench_virus_start_ns,14734
 tfo_tile_fast,bench_window_cycles,2055
 tfo_tile_fast,cell_area_um2,3939.03
 tfo_tile_fast,core_area_um2,6865.43
@@ -36,10 +36,10 @@ tfo_tile_fast,synth_cells,25308
 tfo_tile_fast,timed_endpoints,15128
 tfo_tile_fast,wire_length_um,119231
 tfo_tile_fast_spread,bench_pass_cycles,2048
-tfo_tile_fast_spread,bench_run_cycles,19845
+tfo_tile_fast_spread,bench_run_cycles,19865
 tfo_tile_fast_spread,bench_turnaround_cycles,0
-tfo_tile_fast_spread,bench_virus_end_ns,16423.1
-tfo_tile_fast_spread,bench_virus_start_ns,14717.4
+tfo_tile_fast_spread,bench_virus_end_ns,16439.8
+tfo_tile_fast_spread,bench_virus_start_ns,14734
 tfo_tile_fast_spread,bench_window_cycles,2055
 tfo_tile_fast_spread,cell_area_um2,3939.03
 tfo_tile_fast_spread,core_area_um2,6865.43
@@ -54,10 +54,10 @@ tfo_tile_fast_spread,synth_cells,25308
 tfo_tile_fast_spread,timed_endpoints,15128
 tfo_tile_fast_spread,wire_length_um,119477
 tfo_tile_fast_straps,bench_pass_cycles,2048
-tfo_tile_fast_straps,bench_run_cycles,19845
+tfo_tile_fast_straps,bench_run_cycles,19865
 tfo_tile_fast_straps,bench_turnaround_cycles,0
-tfo_tile_fast_straps,bench_virus_end_ns,16423.1
-tfo_tile_fast_straps,bench_virus_start_ns,14717.4
+tfo_tile_fast_straps,bench_virus_end_ns,16439.8
+tfo_tile_fast_straps,bench_virus_start_ns,14734
 tfo_tile_fast_straps,bench_window_cycles,2055
 tfo_tile_fast_straps,cell_area_um2,3939.03
 tfo_tile_fast_straps,core_area_um2,6865.43
@@ -90,10 +90,10 @@ tfo_tile_ir,synth_cells,23524
 tfo_tile_ir,timed_endpoints,14684
 tfo_tile_ir,wire_length_um,118276
 tfo_tile_spread,bench_pass_cycles,2048
-tfo_tile_spread,bench_run_cycles,19744
+tfo_tile_spread,bench_run_cycles,19762
 tfo_tile_spread,bench_turnaround_cycles,28
-tfo_tile_spread,bench_virus_end_ns,18611
-tfo_tile_spread,bench_virus_start_ns,14721.3
+tfo_tile_spread,bench_virus_end_ns,18627.9
+tfo_tile_spread,bench_virus_start_ns,14738.3
 tfo_tile_spread,bench_window_cycles,4131
 tfo_tile_spread,cell_area_um2,3741.16
 tfo_tile_spread,core_area_um2,6503.38
@@ -102,16 +102,16 @@ tfo_tile_spread,excepted_endpoints,0
 tfo_tile_spread,exceptions,2
 tfo_tile_spread,hold_slack_ns,0.009798
 tfo_tile_spread,period_ns,0.9434
-tfo_tile_spread,power_mw,15.1366
+tfo_tile_spread,power_mw,15.1357
 tfo_tile_spread,setup_slack_ns,0.059146
 tfo_tile_spread,synth_cells,23524
 tfo_tile_spread,timed_endpoints,14684
 tfo_tile_spread,wire_length_um,118372
 tfo_tile_straps,bench_pass_cycles,2048
-tfo_tile_straps,bench_run_cycles,19744
+tfo_tile_straps,bench_run_cycles,19762
 tfo_tile_straps,bench_turnaround_cycles,28
-tfo_tile_straps,bench_virus_end_ns,18611
-tfo_tile_straps,bench_virus_start_ns,14721.3
+tfo_tile_straps,bench_virus_end_ns,18627.9
+tfo_tile_straps,bench_virus_start_ns,14738.3
 tfo_tile_straps,bench_window_cycles,4131
 tfo_tile_straps,cell_area_um2,3741.16
 tfo_tile_straps,core_area_um2,6503.38
@@ -120,84 +120,84 @@ tfo_tile_straps,excepted_endpoints,0
 tfo_tile_straps,exceptions,2
 tfo_tile_straps,hold_slack_ns,0.009798
 tfo_tile_straps,period_ns,0.9434
-tfo_tile_straps,power_mw,15.129
+tfo_tile_straps,power_mw,15.1281
 tfo_tile_straps,setup_slack_ns,0.058987
 tfo_tile_straps,synth_cells,23524
 tfo_tile_straps,timed_endpoints,14684
 tfo_tile_straps,wire_length_um,118297
 tfo_top,bench_pass_cycles,2048
-tfo_top,bench_run_cycles,19744
+tfo_top,bench_run_cycles,19762
 tfo_top,bench_turnaround_cycles,28
-tfo_top,bench_virus_end_ns,18611
-tfo_top,bench_virus_start_ns,14721.3
+tfo_top,bench_virus_end_ns,18627.9
+tfo_top,bench_virus_start_ns,14738.3
 tfo_top,bench_window_cycles,4131
-tfo_top,cell_area_um2,3657.04
+tfo_top,cell_area_um2,3656.66
 tfo_top,core_area_um2,105792
 tfo_top,die_area_um2,116548
-tfo_top,excepted_endpoints,3070
+tfo_top,excepted_endpoints,3076
 tfo_top,exceptions,27
-tfo_top,hold_slack_ns,0.008556
+tfo_top,hold_slack_ns,0.009415
 tfo_top,max_delays_ns,0.9434
 tfo_top,period_ns,0.9434
-tfo_top,power_mw,161.65
-tfo_top,setup_slack_ns,0.051547
-tfo_top,synth_cells,17689
-tfo_top,timed_endpoints,30340
-tfo_top,wire_length_um,236083
+tfo_top,power_mw,161.689
+tfo_top,setup_slack_ns,0.053018
+tfo_top,synth_cells,17678
+tfo_top,timed_endpoints,30418
+tfo_top,wire_length_um,234502
 tfo_top_fast,bench_pass_cycles,2048
-tfo_top_fast,bench_run_cycles,19845
+tfo_top_fast,bench_run_cycles,19865
 tfo_top_fast,bench_turnaround_cycles,0
-tfo_top_fast,bench_virus_end_ns,16423.1
-tfo_top_fast,bench_virus_start_ns,14717.4
+tfo_top_fast,bench_virus_end_ns,16439.8
+tfo_top_fast,bench_virus_start_ns,14734
 tfo_top_fast,bench_window_cycles,2055
-tfo_top_fast,cell_area_um2,3887
+tfo_top_fast,cell_area_um2,3922.79
 tfo_top_fast,core_area_um2,107810
 tfo_top_fast,die_area_um2,118671
-tfo_top_fast,excepted_endpoints,2986
+tfo_top_fast,excepted_endpoints,3076
 tfo_top_fast,exceptions,27
-tfo_top_fast,hold_slack_ns,0.008647
+tfo_top_fast,hold_slack_ns,0.009713
 tfo_top_fast,max_delays_ns,0.8333
 tfo_top_fast,period_ns,0.8333
-tfo_top_fast,power_mw,191.074
-tfo_top_fast,setup_slack_ns,0.039087
-tfo_top_fast,synth_cells,18297
-tfo_top_fast,timed_endpoints,32704
-tfo_top_fast,wire_length_um,236606
+tfo_top_fast,power_mw,191.298
+tfo_top_fast,setup_slack_ns,0.064285
+tfo_top_fast,synth_cells,18319
+tfo_top_fast,timed_endpoints,32782
+tfo_top_fast,wire_length_um,240410
 tfo_top_fast_straps,bench_pass_cycles,2048
-tfo_top_fast_straps,bench_run_cycles,19845
+tfo_top_fast_straps,bench_run_cycles,19865
 tfo_top_fast_straps,bench_turnaround_cycles,0
-tfo_top_fast_straps,bench_virus_end_ns,16423.1
-tfo_top_fast_straps,bench_virus_start_ns,14717.4
+tfo_top_fast_straps,bench_virus_end_ns,16439.8
+tfo_top_fast_straps,bench_virus_start_ns,14734
 tfo_top_fast_straps,bench_window_cycles,2055
-tfo_top_fast_straps,cell_area_um2,3887.09
+tfo_top_fast_straps,cell_area_um2,3922.79
 tfo_top_fast_straps,core_area_um2,107810
 tfo_top_fast_straps,die_area_um2,118671
-tfo_top_fast_straps,excepted_endpoints,2986
+tfo_top_fast_straps,excepted_endpoints,3076
 tfo_top_fast_straps,exceptions,27
-tfo_top_fast_straps,hold_slack_ns,0.008647
+tfo_top_fast_straps,hold_slack_ns,0.009713
 tfo_top_fast_straps,max_delays_ns,0.8333
 tfo_top_fast_straps,period_ns,0.8333
-tfo_top_fast_straps,power_mw,191.392
-tfo_top_fast_straps,setup_slack_ns,0.039305
-tfo_top_fast_straps,synth_cells,18297
-tfo_top_fast_straps,timed_endpoints,32704
-tfo_top_fast_straps,wire_length_um,236606
+tfo_top_fast_straps,power_mw,191.614
+tfo_top_fast_straps,setup_slack_ns,0.064285
+tfo_top_fast_straps,synth_cells,18319
+tfo_top_fast_straps,timed_endpoints,32782
+tfo_top_fast_straps,wire_length_um,240410
 tfo_top_straps,bench_pass_cycles,2048
-tfo_top_straps,bench_run_cycles,19744
+tfo_top_straps,bench_run_cycles,19762
 tfo_top_straps,bench_turnaround_cycles,28
-tfo_top_straps,bench_virus_end_ns,18611
-tfo_top_straps,bench_virus_start_ns,14721.3
+tfo_top_straps,bench_virus_end_ns,18627.9
+tfo_top_straps,bench_virus_start_ns,14738.3
 tfo_top_straps,bench_window_cycles,4131
-tfo_top_straps,cell_area_um2,3657.04
+tfo_top_straps,cell_area_um2,3656.66
 tfo_top_straps,core_area_um2,105792
 tfo_top_straps,die_area_um2,116548
-tfo_top_straps,excepted_endpoints,3070
+tfo_top_straps,excepted_endpoints,3076
 tfo_top_straps,exceptions,27
-tfo_top_straps,hold_slack_ns,0.008556
+tfo_top_straps,hold_slack_ns,0.009415
 tfo_top_straps,max_delays_ns,0.9434
 tfo_top_straps,period_ns,0.9434
-tfo_top_straps,power_mw,161.846
-tfo_top_straps,setup_slack_ns,0.048667
-tfo_top_straps,synth_cells,17689
-tfo_top_straps,timed_endpoints,30340
-tfo_top_straps,wire_length_um,236083
+tfo_top_straps,power_mw,161.885
+tfo_top_straps,setup_slack_ns,0.050138
+tfo_top_straps,synth_cells,17678
+tfo_top_straps,timed_endpoints,30418
+tfo_top_straps,wire_length_um,234502
