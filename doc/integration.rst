@@ -308,14 +308,14 @@ that window is ``power_mw`` in ``runs/signoff.csv``, per instance for
 the tile and with its eight tiles and SRAMs for the top. The drops of
 the final layouts are given in the following table, from the whole runs
 of ``tfo_tile_spread`` and ``tfo_top_straps`` in the clean sign-off run
-of release 1.0 (``runs/release_1_0.rst``) and the combined IR script
+of release 1.0 (``runs/ingress_reset.rst``) and the combined IR script
 on them.
 
 =======================================  ==========  ==========  ==========
 Analysis                                 VDD         VSS         Limit
 =======================================  ==========  ==========  ==========
 tile, from its M6 pins                   0.237%      0.214%      0.6%
-top, from the bumps                      0.616%      0.604%      1.8%
+top, from the bumps                      0.615%      0.604%      1.8%
 both levels, from the bumps              0.504%      0.508%      2.4%
 both levels, 1.25 times the virus power  0.630%      0.635%      3%
 =======================================  ==========  ==========  ==========
@@ -411,10 +411,10 @@ Compare chain at the top             4 cycles                    5 cycles
 Pass turnaround, measured            28 cycles                   29 cycles
 March C- run                         19.3 us                     17.1 us
 Virus case                           ``tests/cases``, one        ``tests/cases_fast``, one
-                                     coarse and one fine pass,   coarse pass, 19,845
-                                     19,744 cycles               cycles
+                                     coarse and one fine pass,   coarse pass, 19,865
+                                     19,762 cycles               cycles
 Power over the virus window, TT      15.14 mW tile,              18.33 mW tile,
-                                     161.85 mW top               191.39 mW top
+                                     161.89 mW top               191.61 mW top
 ``fs`` word at the tile              by ``bc_first``             one cycle before
                                                                  ``bc_first``
 ===================================  ==========================  ==========================
@@ -479,13 +479,11 @@ Analysis                                 VDD         VSS         Limit
 =======================================  ==========  ==========  ==========
 tile, from its M6 pins                   0.217%      0.224%      0.6%
 top, from the bumps                      0.614%      0.553%      1.8%
-both levels, from the bumps              0.508%      0.507%      2.4%
-both levels, 1.25 times the virus power  0.635%      0.634%      3%
+both levels, from the bumps              0.508%      0.508%      2.4%
+both levels, 1.25 times the virus power  0.635%      0.635%      3%
 =======================================  ==========  ==========  ==========
 
-The top's clock feed to the first capture SRAM is a BUFx12f in the
-final grade, as in release 1.0, which brings the top's worst clock-pin
-slew to 49.0 ps at SS.
+The top's worst clock-pin slew in the final grade is 46.4 ps at SS.
 
 12.4 Hand-off files
 -------------------

@@ -48,9 +48,22 @@ Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC   
                 1.2 GHz
 29    top       clean, all ECOs,      +32.3    0        +8.8    0         0      27,084    release_1_1
                 1.2 GHz
+30    tile      clean, all ECOs       +47.5    0        +9.0    0         0      25,743    ingress_reset
+31    top       clean, all ECOs       +42.2    0        +8.7    0         0      25,574    ingress_reset
+32    tile      clean, all ECOs,      +51.9    0        +8.7    0         0      27,199    ingress_reset
+                1.2 GHz
+33    top       clean, all ECOs,      +54.0    0        +10.1   0         0      27,269    ingress_reset
+                1.2 GHz
 ====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 28 and 29 are
+Cell counts of the top leave out the eight tiles. Runs 30 to 33 are
+the clean ``make signoff`` of release 1.0 from a fresh clone of
+``f731c72`` and the clean ``make signoff-fast`` of the grade from a
+fresh clone of ``a662c4a``, after the ingress reset mend: the tiles
+equal runs 16 and 28, and the tops are new layouts of the mended RTL,
+with the grade's top strapped without its clock fix. Every
+configuration of both releases ended ``SIGNOFF PASS`` in those runs
+(``ingress_reset``). Runs 28 and 29 are
 the clean ``make signoff-fast`` of release 1.1, from a fresh clone of
 ``390e4ce`` with an empty build folder: the grade's frozen levels and
 its ECO stages rebuilt from committed files, with netlists, DEFs and
