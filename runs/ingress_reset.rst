@@ -304,3 +304,33 @@ figures are those of the earlier probes to the hundredth: the router's
 timer reads the rotator path at +79.76 ps free and +24.32 ps under the
 constants, the sign-off timer +80.59 ps both ways, so the row stays open
 (``runs/excerpts/tool_row_probe_ingress.txt``).
+
+9. Further DRC draws of the new tops
+====================================
+
+DRAW_RESULTS
+
+10. Hand-off
+============
+
+``make handoff`` and ``make handoff-fast`` ran on the clean builds after
+the runs. ``make handoff`` first failed on the committed pin list of the
+top and passed once ``make pin-lists`` had written the new one;
+``make handoff-fast`` ran after ``make pin-lists-fast``. Each packed 13
+files for each level. Against the hand-off manifests of
+the earlier clean runs, every file of the tiles has the same SHA-256
+but the GDS (time stamps) and, in the grade, the SPEF (its ``*DATE``
+line), and every file of the tops is new. The manifests are in
+``runs/excerpts/ingress_reset_handoff.txt``.
+
+11. CI
+======
+
+CI_RESULTS
+
+12. Not run
+===========
+
+``signoff run --release`` was not run on the new tops. No further DRC
+draw of the new tops was run but those of section 9. The directed
+tests run in RTL simulation only, not on the netlists.
