@@ -180,7 +180,9 @@ each sign-off run ``-j 4``, the simulator 4. The verdict lines:
    SIGNOFF PASS tfo_top_straps: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
    signoff checks: every own script passed
 
-The ``lock`` check was not applicable in any run, because the clone lay
+The check lines of every run are in
+``runs/excerpts/ingress_reset_signoff.txt``. The ``lock`` check was not
+applicable in any run, because the clone lay
 where the sign-off command finds no lock to compare. ``signoff lock``
 passed on the same locked files in the working checkout.
 
@@ -308,7 +310,24 @@ constants, the sign-off timer +80.59 ps both ways, so the row stays open
 9. Further DRC draws of the new tops
 ====================================
 
-DRAW_RESULTS
+The sign-off's DRC deck runs on a draw of windows of about 10 um. One
+further draw of each new top was run on the clean builds after the
+runs, with ``signoff run CONFIG --only drc --seed 1 -j 3 --out
+build/signoff/drc_LEVEL_seed1``, side by side. Both ended ``PASS`` with
+0 violations (2,948 s and 2,919 s). ``runs/probes/drc_windows.py``
+counted the windows judged by the whole run's draw and this one
+together. In each draw it placed one window on a grid place that
+another window of the same draw held (its ``FAIL`` line), so the union
+is given as a range.
+
+=========================  ==============  =================================
+Configuration              Each draw       Windows judged, both draws
+=========================  ==============  =================================
+``tfo_top_straps``         242 of 1,206    348 to 350 of 1,206 (about 29%)
+``tfo_top_fast_straps``    245 of 1,224    352 to 353 of 1,224 (about 29%)
+=========================  ==============  =================================
+
+The rest of each top was not judged by that deck.
 
 10. Hand-off
 ============
@@ -326,11 +345,17 @@ line), and every file of the tops is new. The manifests are in
 11. CI
 ======
 
-CI_RESULTS
+``make ci`` passed on a fresh clone with an empty home folder twice:
+at ``f731c72`` in 18 min 10 s, beside the clean run of release 1.0, and
+at ``c07d80c`` in 18 min 24 s, beside the two DRC draws of section 9,
+each ending ``ci: every check passed``. The directed cases passed in
+both releases (``ingress-reset: PASS, every case``), and both tops'
+early checks on their placed DEFs passed with 5 checks each.
 
 12. Not run
 ===========
 
-``signoff run --release`` was not run on the new tops. No further DRC
-draw of the new tops was run but those of section 9. The directed
+``signoff run --release`` was not run on the new tops. No DRC draw of
+the new tops was run beyond those of section 9, so about 71% of each
+top's windows were not judged by the sign-off's deck. The directed
 tests run in RTL simulation only, not on the netlists.
