@@ -60,8 +60,10 @@ configuration. The drop count may now rise by two in one cycle.
 The cost is two ``s_axis_aclk`` edges from a word's arrival to the
 decoder. The locked bench's run figure rose from 19,744 to 19,762
 cycles in release 1.0 and from 19,845 to 19,865 in the grade, against
-the goal of fewer than 20,000; pass, turnaround and window figures are
-unchanged (``--only lock,design,bench,coverage,mutants`` on each top).
+the goal of fewer than 20,000 (``--only
+lock,design,bench,coverage,mutants`` on each top). The pass and
+turnaround figures are unchanged, and the grade's longest window fell
+from 21,809 to 21,804 cycles.
 Every bound of section 6 of the interface specification holds:
 ``s_axis_tready`` still falls two edges after the reset is first
 sampled, and returns as before.
