@@ -347,10 +347,11 @@ line), and every file of the tops is new. The manifests are in
 11. CI
 ======
 
-``make ci`` passed on a fresh clone with an empty home folder twice:
-at ``f731c72`` in 18 min 10 s, beside the clean run of release 1.0, and
-at ``c07d80c`` in 18 min 24 s, beside the two DRC draws of section 9,
-each ending ``ci: every check passed``. The directed cases passed in
+``make ci`` passed on a fresh clone with an empty home folder three
+times: at ``f731c72`` in 18 min 10 s, beside the clean run of release
+1.0, at ``c07d80c`` in 18 min 24 s, beside the two DRC draws of section
+9, and at ``7c4ec02`` in 12 min 30 s with nothing else running, each
+ending ``ci: every check passed``. The directed cases passed in
 both releases (``ingress-reset: PASS, every case``), and both tops'
 early checks on their placed DEFs passed with 5 checks each.
 
