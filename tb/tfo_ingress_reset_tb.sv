@@ -218,6 +218,15 @@ module tfo_ingress_reset_tb;
     end
   endtask
 
+  // The first words of a packet, up to last_word, as a packet of their
+  // own with tlast on the last of them
+  task automatic make_cut(input string name, input int source, input int last_word, output int id);
+    open_packet(name, packet_user[source], id);
+    for (int word = 0; word <= last_word; word++) begin
+      add_word(id, store[packet_base[source] + word][31:0], word == last_word);
+    end
+  endtask
+
   int reference_load [0:USERS-1];
   int window_a;
   int window_b;
@@ -226,6 +235,8 @@ module tfo_ingress_reset_tb;
   int window_e;
   int two_word_load;
   int word_one_restore;
+  int window_c_cut [1:2];
+  int window_d_cut;
 
   task automatic make_packets();
     logic [127:0] value [0:REFERENCE_WORDS-1];
@@ -254,6 +265,11 @@ module tfo_ingress_reset_tb;
     make_reference("two-word load", 2'd1, 0, 2, value, two_word_load);
     value[0] = reference_value[1][1];
     make_reference("word 1 restore", 2'd1, 1, 1, value, word_one_restore);
+
+    // Header words of C and D alone, ended by tlast
+    make_cut("C to word 1", window_c, 1, window_c_cut[1]);
+    make_cut("C to word 2", window_c, 2, window_c_cut[2]);
+    make_cut("D to word 1", window_d, 1, window_d_cut);
   endtask
 
   // ===================================================================
@@ -791,6 +807,107 @@ module tfo_ingress_reset_tb;
                              (taken != 0) ? "" : "not ", ready_low_edges, seen_list());
   endtask
 
+  // Golden values of A, B and C, sent whole without a reset
+  task automatic queued_golden();
+    start_phase();
+    load_references();
+    send(window_a);
+    send(window_b);
+    send(window_c);
+    due(window_a);
+    due(window_b);
+    due(window_c);
+    judge(0);
+  endtask
+
+  // The reset must fall while the FIFO refuses packet id, with its header
+  // taken and A still running, or the case proves nothing
+  task automatic check_queued(input int id, input int hold_edges, output bit ran);
+    ran = 0;
+    if (!fallen) begin
+      error($sformatf("%s was never refused for %0d edges in a row, so no header was held",
+                      packet_name[id], hold_edges));
+    end else if (words_before_fall == 0) begin
+      error($sformatf("tready fell before %s's header was taken", packet_name[id]));
+    end else if (estimates_at_fall != 0) begin
+      error("A had ended before the reset, so C's header was not held for want of a buffer");
+    end else begin
+      ran = 1;
+    end
+  endtask
+
+  // A runs and B waits in the other buffer. C's header words, ended early
+  // by tlast, are held for want of a buffer, and D's first words queue
+  // behind them until tready falls. The reset cuts D, and C is then sent
+  // whole. The cut C and D each count as dropped.
+  task automatic case_queued_header();
+    string points;
+    int    taken;
+    bit    ran;
+    queued_golden();
+
+    points = "";
+    for (int last_word = 1; last_word <= 2; last_word++) begin
+      for (int point = 0; point < HOLD_POINTS; point++) begin
+        note($sformatf("C to word %0d, reset %0d s_axis_aclk cycles into the hold", last_word, HOLD_EDGES[point]));
+        start_phase();
+        send(window_a);
+        send(window_b);
+        send(window_c_cut[last_word]);
+        send_packet(window_d, -1, HOLD_EDGES[point], 1);
+        taken = words_before_fall;
+        check_queued(window_d, HOLD_EDGES[point], ran);
+        if (!ran) begin
+          continue;
+        end
+        send(window_c);
+        due(window_a);
+        due(window_b);
+        due(window_c);
+        judge(2);
+        points = {points, $sformatf("%sC to word %0d, %0d cycles, %0d words of D queued: %s",
+                                    (points == "") ? "" : "; ", last_word, HOLD_EDGES[point], taken,
+                                    seen_list())};
+      end
+    end
+    case_summary = points;
+  endtask
+
+  // As queued_header with C to word 1, then D's header words ended after
+  // word 1, then D whole, which the reset cuts. The check on D's taken
+  // header fails the case if the FIFO can't queue all three packets
+  // behind C's held header. All three count as dropped.
+  task automatic case_queued_two_headers();
+    string points;
+    int    taken;
+    bit    ran;
+    queued_golden();
+
+    points = "";
+    for (int point = 0; point < HOLD_POINTS; point++) begin
+      note($sformatf("reset %0d s_axis_aclk cycles into the hold", HOLD_EDGES[point]));
+      start_phase();
+      send(window_a);
+      send(window_b);
+      send(window_c_cut[1]);
+      send(window_d_cut);
+      send_packet(window_d, -1, HOLD_EDGES[point], 1);
+      taken = words_before_fall;
+      check_queued(window_d, HOLD_EDGES[point], ran);
+      if (!ran) begin
+        continue;
+      end
+      send(window_c);
+      due(window_a);
+      due(window_b);
+      due(window_c);
+      judge(3);
+      points = {points, $sformatf("%s%0d cycles, %0d words of D queued: %s", (point == 0) ? "" : "; ",
+                                  HOLD_EDGES[point], taken, seen_list())};
+    end
+    case_summary = points;
+  endtask
+
   task automatic run_case(input string name);
     case_name    = name;
     case_summary = "";
@@ -798,17 +915,21 @@ module tfo_ingress_reset_tb;
     case_cycles  = 0;
     forget_golden();
     case (name)
-      "held_header":    case_limit = 600000;
-      default:          case_limit = 250000;
+      "held_header":        case_limit = 600000;
+      "queued_header":      case_limit = 900000;
+      "queued_two_headers": case_limit = 600000;
+      default:              case_limit = 250000;
     endcase
     note("start");
     case (name)
-      "held_header":    case_held_header();
-      "last_word":      case_last_words(1);
-      "last_two_words": case_last_words(2);
-      "reference_word": case_reference_word();
-      "header_at_fall": case_header_at_fall();
-      default:          error({"unknown test ", name});
+      "held_header":        case_held_header();
+      "last_word":          case_last_words(1);
+      "last_two_words":     case_last_words(2);
+      "reference_word":     case_reference_word();
+      "header_at_fall":     case_header_at_fall();
+      "queued_header":      case_queued_header();
+      "queued_two_headers": case_queued_two_headers();
+      default:              error({"unknown test ", name});
     endcase
     close_case();
   endtask
@@ -891,6 +1012,8 @@ module tfo_ingress_reset_tb;
       run_case("last_two_words");
       run_case("reference_word");
       run_case("header_at_fall");
+      run_case("queued_header");
+      run_case("queued_two_headers");
     end else begin
       run_case(test_name);
     end
