@@ -132,7 +132,8 @@ gate-check:
 INGRESS_BENCH     ?= tb/tfo_ingress_reset_tb.sv
 INGRESS_DIR        = $(VERIFY_DIR)/ingress_reset
 INGRESS_PERIOD_NS ?= $(GATE_PERIOD_NS)
-INGRESS_CASES     ?= held_header last_word last_two_words reference_word header_at_fall
+INGRESS_CASES     ?= held_header last_word last_two_words reference_word header_at_fall queued_header \
+                     queued_two_headers
 
 .PHONY: ingress-reset
 ingress-reset:
