@@ -281,7 +281,8 @@ rest of a packet that either one cut is not counted. A packet is counted
 in ``dropped`` when the decoder drops it, and the count is read when the
 job summary is formed, so a drop during a running job can land in that
 job's estimate or the next one. A packet cut by ``s_axis_aresetn``
-counts as dropped.
+counts as dropped, and so does every other packet of which the ingress
+FIFO holds a word when the reset empties it.
 
 4.2 Surface dump
 ----------------

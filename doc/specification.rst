@@ -281,9 +281,14 @@ A reset of one domain alone behaves as follows:
   The ingress FIFO publishes a word to the decoder two ``s_axis_aclk``
   edges after taking it and stops publishing while the synchronized
   reset is low, so the words taken after the reset falls never reach
-  the decoder. The packet that the reset cuts counts once as dropped,
-  whether the decoder was reading it, held its header for want of a
-  capture buffer, or never saw its header.
+  the decoder. Every packet of which the FIFO holds a word when the
+  reset restarts the decoder counts once as dropped, whether the
+  decoder was reading it, held its header for want of a capture
+  buffer, had its header queued behind other words, or never saw its
+  header. The decoder adds them in the first restart cycle, from its
+  own state, a header waiting at the head of the FIFO, and two counts
+  kept by the FIFO (the packet starts among the published words behind
+  the head, and those among the words never published).
 
 No port accepts a transfer while the logic behind it is in reset. The
 bounds on ``s_axis_tready`` and ``m_axis_tvalid`` around each reset,

@@ -114,12 +114,12 @@ reason = "Gray-coded pointers of the ingress FIFO, one bit changing per transfer
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress_fifo.storage"]
-reason = "FIFO words, read only after the synchronized write pointer shows them written"
+reason = "FIFO words, read or counted only after the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ingress_fifo.cut_start"]
-reason = "flag of a packet whose header was taken after s_axis_aresetn fell, launched at the edge that launches the write reset level and held while that level is high, read only in the first cycle that the level's synchronizer shows it"
+from   = ["u_ingress_fifo.cut_starts"]
+reason = "count of the packets whose header was taken after s_axis_aresetn fell, launched at the edge that launches the write reset level and held while that level is high, read only in the first cycle that the level's synchronizer shows it"
 
 [[crossing]]
 scheme = "static"

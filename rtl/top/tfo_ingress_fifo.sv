@@ -23,7 +23,8 @@ module tfo_ingress_fifo #(
   output logic        read_last,
   output logic        read_first,
   output logic        read_hold,
-  output logic        read_cut_start,
+  output logic [1:0]  read_cut_starts,
+  output logic [2:0]  read_queued_starts,
   input  logic        read_pop
 );
 
@@ -50,7 +51,7 @@ module tfo_ingress_fifo #(
   logic [PTR_W-1:0]  write_gray;
   logic [PTR_W-1:0]  read_gray_seen;
   logic [1:0]        start_recent;
-  logic              cut_start;
+  logic [1:0]        cut_starts;
 
   logic              read_reset_active;
   logic              read_ack;
@@ -121,15 +122,15 @@ module tfo_ingress_fifo #(
   end
 
   // Packet starts among the words not yet published, kept while the
-  // reset is seen, so that the decoder counts a packet whose header was
-  // taken after the fall
+  // reset is seen, so that the decoder counts the packets whose header
+  // was taken after the fall
   always_ff @(posedge s_axis_aclk) begin
     start_recent <= {start_recent[0], write_accept & packet_start};
   end
 
   always_ff @(posedge s_axis_aclk) begin
     if (!write_reset_active) begin
-      cut_start <= |start_recent;
+      cut_starts <= {1'b0, start_recent[0]} + {1'b0, start_recent[1]};
     end
   end
 
@@ -157,6 +158,10 @@ module tfo_ingress_fifo #(
   logic [PTR_W-1:0]  read_ptr;
   logic [PTR_W-1:0]  read_ptr_next;
   logic [PTR_W-1:0]  write_gray_seen;
+  logic [PTR_W-1:0]  write_seen_ptr;
+  logic [PTR_W-1:0]  read_fill;
+  logic [DEPTH-1:0]  queued_start;
+  logic [2:0]        queued_sum;
   logic              read_empty;
 
   always_ff @(posedge clk) begin
@@ -173,8 +178,8 @@ module tfo_ingress_fifo #(
     read_ack <= write_reset_seen;
   end
 
-  assign read_hold      = ~rst_n | write_reset_seen;
-  assign read_cut_start = cut_start;
+  assign read_hold       = ~rst_n | write_reset_seen;
+  assign read_cut_starts = cut_starts;
 
   for (genvar bit_index = 0; bit_index < PTR_W; bit_index++) begin : g_write_gray_sync
     tfo_sync u_sync (
@@ -202,5 +207,37 @@ module tfo_ingress_fifo #(
 
   // A word is read only after its pointer has crossed, so it is stable
   assign {read_last, read_first, read_data} = storage[read_ptr[DEPTH_LOG2-1:0]];
+
+  // Packet starts queued behind the word being read
+  // Only published words are counted, and their entries are stable. The
+  // decoder takes the count of the cycle before a restart, because the
+  // restart discards these packets unread.
+  always_comb begin
+    write_seen_ptr = write_gray_seen;
+    for (int shift = 1; shift < PTR_W; shift++) begin
+      write_seen_ptr = write_seen_ptr ^ (write_gray_seen >> shift);
+    end
+  end
+
+  assign read_fill = write_seen_ptr - read_ptr;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      logic [DEPTH_LOG2-1:0] offset;
+      offset = DEPTH_LOG2'(index) - read_ptr[DEPTH_LOG2-1:0];
+      queued_start[index] = storage[index][32] && offset != '0 && PTR_W'(offset) < read_fill;
+    end
+  end
+
+  always_comb begin
+    queued_sum = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      queued_sum = queued_sum + 3'(queued_start[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_queued_starts <= queued_sum;
+  end
 
 endmodule

@@ -17,7 +17,8 @@ module tfo_packet_decoder
   input  logic                  in_last,
   input  logic                  in_first,
   input  logic                  in_restart,
-  input  logic                  in_cut_start,
+  input  logic [1:0]            in_cut_starts,
+  input  logic [2:0]            in_queued_starts,
   output logic                  in_pop,
 
   // Job figures
@@ -76,8 +77,10 @@ module tfo_packet_decoder
   logic         drop_event;
   logic         header_waiting;
   logic         restart_seen;
-  logic         cut_event;
-  logic [1:0]   drop_add;
+  logic         restart_first;
+  logic         packet_cut;
+  logic [3:0]   restart_drops;
+  logic [3:0]   drop_add;
   logic [8:0]   dropped_sum;
   logic         header_window;
   logic         header_known;
@@ -217,12 +220,10 @@ module tfo_packet_decoder
   // ===================================================================
 
   // A packet counts as dropped once its header has been read and the
-  // packet is then cut short, too long, of an unknown type or aborted
+  // packet is then cut short, too long or of an unknown type
   always_comb begin
     drop_event = 1'b0;
-    if (in_restart) begin
-      drop_event = state inside {REFERENCE, WINDOW_HEAD1, WINDOW_HEAD2, WINDOW_DATA} | header_waiting;
-    end else if (word_taken) begin
+    if (word_taken) begin
       case (state)
         HEADER:       drop_event = in_last | ~header_known;
         REFERENCE:    drop_event = in_last ? ~ref_packet_done : ref_packet_done;
@@ -234,20 +235,23 @@ module tfo_packet_decoder
     end
   end
 
-  // A header left unread in the FIFO, counted if a restart discards it.
-  // The FIFO's valid is already low in the restart cycle, so the header
-  // is remembered from the cycle before.
+  // A header left unread at the head of the FIFO, counted if a restart
+  // discards it. The FIFO's valid is already low in the restart cycle,
+  // so the header is remembered from the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_waiting <= 1'b0;
     end else begin
-      header_waiting <= state inside {HUNT, HEADER} && in_valid && in_first && !in_pop && !in_restart;
+      header_waiting <= in_valid && in_first && !in_pop && !in_restart;
     end
   end
 
-  // A packet whose header the FIFO took after s_axis_aresetn fell never
-  // reaches the decoder, so the FIFO flags it for the first restart cycle.
-  // The flag is stable from before the restart is seen until it ends.
+  // Restart count
+  // The first restart cycle counts every packet that the FIFO held: the
+  // one being read, a header waiting at the head, the headers queued
+  // behind it, and those among the words that the FIFO took after
+  // s_axis_aresetn fell and never published. The FIFO's two counts are
+  // stable from before the restart is seen until it ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_seen <= 1'b1;
@@ -256,9 +260,12 @@ module tfo_packet_decoder
     end
   end
 
-  assign cut_event   = in_restart & ~restart_seen & in_cut_start;
-  assign drop_add    = {1'b0, drop_event} + {1'b0, cut_event};
-  assign dropped_sum = (dropped_take ? 9'd0 : {1'b0, dropped_count}) + {7'd0, drop_add};
+  assign restart_first = in_restart & ~restart_seen;
+  assign packet_cut    = state inside {REFERENCE, WINDOW_HEAD1, WINDOW_HEAD2, WINDOW_DATA};
+  assign restart_drops = {3'd0, packet_cut} + {3'd0, header_waiting} + {1'd0, in_queued_starts}
+                       + {2'd0, in_cut_starts};
+  assign drop_add      = restart_first ? restart_drops : {3'd0, drop_event};
+  assign dropped_sum   = (dropped_take ? 9'd0 : {1'b0, dropped_count}) + {5'd0, drop_add};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -87,7 +87,8 @@ module tfo_top
   logic                  fifo_last;
   logic                  fifo_first;
   logic                  fifo_hold;
-  logic                  fifo_cut_start;
+  logic [1:0]            fifo_cut_starts;
+  logic [2:0]            fifo_queued_starts;
   logic                  fifo_pop;
 
   // Timestamp and stall count
@@ -241,22 +242,23 @@ module tfo_top
   // ===================================================================
 
   tfo_ingress_fifo u_ingress_fifo (
-    .s_axis_aclk    (s_axis_aclk),
-    .port_rst_n     (ingress_port_rst_n),
-    .ingress_rst_n  (ingress_rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (s_axis_tready),
-    .clk            (clk),
-    .rst_n          (func_rst_n),
-    .read_valid     (fifo_valid),
-    .read_data      (fifo_data),
-    .read_last      (fifo_last),
-    .read_first     (fifo_first),
-    .read_hold      (fifo_hold),
-    .read_cut_start (fifo_cut_start),
-    .read_pop       (fifo_pop)
+    .s_axis_aclk        (s_axis_aclk),
+    .port_rst_n         (ingress_port_rst_n),
+    .ingress_rst_n      (ingress_rst_n),
+    .s_axis_tdata       (s_axis_tdata),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .s_axis_tlast       (s_axis_tlast),
+    .s_axis_tready      (s_axis_tready),
+    .clk                (clk),
+    .rst_n              (func_rst_n),
+    .read_valid         (fifo_valid),
+    .read_data          (fifo_data),
+    .read_last          (fifo_last),
+    .read_first         (fifo_first),
+    .read_hold          (fifo_hold),
+    .read_cut_starts    (fifo_cut_starts),
+    .read_queued_starts (fifo_queued_starts),
+    .read_pop           (fifo_pop)
   );
 
   tfo_packet_decoder #(
@@ -269,7 +271,8 @@ module tfo_top
     .in_last             (fifo_last),
     .in_first            (fifo_first),
     .in_restart          (fifo_hold),
-    .in_cut_start        (fifo_cut_start),
+    .in_cut_starts       (fifo_cut_starts),
+    .in_queued_starts    (fifo_queued_starts),
     .in_pop              (fifo_pop),
     .timestamp           (timestamp),
     .stall_count         (stall_count),
