@@ -7,6 +7,7 @@
 # its tile build. The release settings read these names first.
 TILE_VIEW_DIR              ?= build/tfo_tile_fast/views
 export TILE_GDS            ?= build/tfo_tile_fast/final/tfo_tile.gds
+export CTS_CLUSTER_SIZE    ?= 24
 
 include flow/tfo_top/config.mk
 
