@@ -29,7 +29,7 @@ module tfo_ingress_reset_tb;
   localparam real SAMPLE_LEAD_NS    = 0.1;
 
   localparam int  STORE_WORDS = 16384;
-  localparam int  PACKETS     = 16;
+  localparam int  PACKETS     = 20;
   localparam int  RECEIVED    = 16;
   localparam int  DUE         = 8;
 
@@ -227,6 +227,16 @@ module tfo_ingress_reset_tb;
     end
   endtask
 
+  // Packet first whole, then the header word of packet second, offered
+  // back to back
+  task automatic make_pair(input string name, input int first, input int second, output int id);
+    open_packet(name, packet_user[first], id);
+    for (int word = 0; word < packet_length[first]; word++) begin
+      add_word(id, store[packet_base[first] + word][31:0], store[packet_base[first] + word][32]);
+    end
+    add_word(id, store[packet_base[second]][31:0], 1'b0);
+  endtask
+
   int reference_load [0:USERS-1];
   int window_a;
   int window_b;
@@ -237,6 +247,9 @@ module tfo_ingress_reset_tb;
   int word_one_restore;
   int window_c_cut [1:2];
   int window_d_cut;
+  int header_alone;
+  int header_pair;
+  int last_word_pair;
 
   task automatic make_packets();
     logic [127:0] value [0:REFERENCE_WORDS-1];
@@ -270,6 +283,11 @@ module tfo_ingress_reset_tb;
     make_cut("C to word 1", window_c, 1, window_c_cut[1]);
     make_cut("C to word 2", window_c, 2, window_c_cut[2]);
     make_cut("D to word 1", window_d, 1, window_d_cut);
+
+    // Offers of two packet starts, and of a last word and a start
+    make_cut("C's header alone", window_c, 0, header_alone);
+    make_pair("C's header alone, then E's header", header_alone, window_e, header_pair);
+    make_pair("E, then C's header", window_e, window_c, last_word_pair);
   endtask
 
   // ===================================================================
@@ -908,6 +926,44 @@ module tfo_ingress_reset_tb;
     case_summary = points;
   endtask
 
+  // The reset falls as word cut_word of the offer is first offered, so
+  // that it and the next word are the two taken after the fall. A run in
+  // which any other words were taken proves nothing and fails. D follows
+  // the reset, and the packets of both words count as dropped.
+  task automatic two_words_at_fall(input int offer, input int cut_word, output string summary);
+    start_phase();
+    idle_ready(4);
+    send_packet(offer, cut_word, -1, 2);
+    if (!fallen || words_before_fall != cut_word || words_after_fall != 2) begin
+      error($sformatf("offer %s: %0d words taken before the fall and %0d after, where %0d and 2 are due",
+                      packet_name[offer], words_before_fall, words_after_fall, cut_word));
+      summary = "did not run";
+      return;
+    end
+    send(window_d);
+    due(window_d);
+    judge(2);
+    summary = $sformatf("tready low after %0d edges, %s", ready_low_edges, seen_list());
+  endtask
+
+  // Taken after the fall: C's header alone and E's header on a quiet
+  // line, then E's last word and C's header
+  task automatic case_two_starts_at_fall();
+    string header_summary;
+    string last_word_summary;
+    start_phase();
+    load_references();
+    send(window_d);
+    due(window_d);
+    judge(0);
+
+    note("C's header alone and E's header taken after the fall");
+    two_words_at_fall(header_pair, 0, header_summary);
+    note("E's last word and C's header taken after the fall");
+    two_words_at_fall(last_word_pair, WINDOW_WORDS - 1, last_word_summary);
+    case_summary = $sformatf("two headers: %s; last word and header: %s", header_summary, last_word_summary);
+  endtask
+
   task automatic run_case(input string name);
     case_name    = name;
     case_summary = "";
@@ -929,6 +985,7 @@ module tfo_ingress_reset_tb;
       "header_at_fall":     case_header_at_fall();
       "queued_header":      case_queued_header();
       "queued_two_headers": case_queued_two_headers();
+      "two_starts_at_fall": case_two_starts_at_fall();
       default:              error({"unknown test ", name});
     endcase
     close_case();
@@ -1014,6 +1071,7 @@ module tfo_ingress_reset_tb;
       run_case("header_at_fall");
       run_case("queued_header");
       run_case("queued_two_headers");
+      run_case("two_starts_at_fall");
     end else begin
       run_case(test_name);
     end
