@@ -133,7 +133,7 @@ INGRESS_BENCH     ?= tb/tfo_ingress_reset_tb.sv
 INGRESS_DIR        = $(VERIFY_DIR)/ingress_reset
 INGRESS_PERIOD_NS ?= $(GATE_PERIOD_NS)
 INGRESS_CASES     ?= held_header last_word last_two_words reference_word header_at_fall queued_header \
-                     queued_two_headers
+                     queued_two_headers two_starts_at_fall
 
 .PHONY: ingress-reset
 ingress-reset:
