@@ -113,8 +113,9 @@ Reset               Minimum low time                            Clears
 ==================  ==========================================  =========================
 
 ``rst_n`` keeps the references, since no reset clears the SRAMs.
-``s_axis_aresetn`` aborts the packet being received, and the source
-must begin a new packet after it. ``s_axis_tready`` stays low while
+``s_axis_aresetn`` aborts the packet being received and empties the
+ingress FIFO, and every packet with a word there counts as dropped. The
+source must begin a new packet after it. ``s_axis_tready`` stays low while
 either domain is in reset and for at most 16 ``s_axis_aclk`` cycles
 after, and ``m_axis_tvalid`` stays low while the ``clk`` domain is in
 reset. The bounds around each reset edge are given in section 6 of the

@@ -411,7 +411,7 @@ or reference load being received. Jobs already queued, and windows
 already captured, continue, and ``seq`` and ``dropped`` carry on.
 ``s_axis_tready`` falls at most 3 ``s_axis_aclk`` edges after the reset
 is first sampled low, and words taken in that time are dropped with the
-aborted packet.
+packets that they belong to.
 
 ``s_axis_tready`` is low while either domain is in reset, while memory
 BIST is enabled, and for at most 16 ``s_axis_aclk`` cycles after the last
