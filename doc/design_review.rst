@@ -189,7 +189,7 @@ Estimator Specification, section 12).
        built to meet it at the slow corner.
      - 60 ps at every corner and mode, with the tree built for SS. The
        slew script fails on any pin above the limit.
-     - Clock-slew script (``flow/lib/clock_slew.tcl``; 53.5 ps worst
+     - Clock-slew script (``flow/lib/clock_slew.tcl``; 55.2 ps worst
        at the top, 39.5 ps in the tile)
    * - S6
      - low

@@ -309,14 +309,14 @@ that window is ``power_mw`` in ``runs/signoff.csv``, per instance for
 the tile and with its eight tiles and SRAMs for the top. The drops of
 the final layouts are given in the following table, from the whole runs
 of ``tfo_tile_spread`` and ``tfo_top_straps`` in the clean sign-off run
-of release 1.0 (``runs/ingress_reset.rst``) and the combined IR script
+of release 1.0 (``runs/queued_header.rst``) and the combined IR script
 on them.
 
 =======================================  ==========  ==========  ==========
 Analysis                                 VDD         VSS         Limit
 =======================================  ==========  ==========  ==========
 tile, from its M6 pins                   0.237%      0.214%      0.6%
-top, from the bumps                      0.615%      0.604%      1.8%
+top, from the bumps                      0.616%      0.604%      1.8%
 both levels, from the bumps              0.504%      0.508%      2.4%
 both levels, 1.25 times the virus power  0.630%      0.635%      3%
 =======================================  ==========  ==========  ==========
@@ -415,7 +415,7 @@ Virus case                           ``tests/cases``, one        ``tests/cases_f
                                      coarse and one fine pass,   coarse pass, 19,865
                                      19,762 cycles               cycles
 Power over the virus window, TT      15.14 mW tile,              18.33 mW tile,
-                                     161.89 mW top               191.61 mW top
+                                     161.95 mW top               191.39 mW top
 ``fs`` word at the tile              by ``bc_first``             one cycle before
                                                                  ``bc_first``
 ===================================  ==========================  ==========================
@@ -480,11 +480,11 @@ Analysis                                 VDD         VSS         Limit
 =======================================  ==========  ==========  ==========
 tile, from its M6 pins                   0.217%      0.224%      0.6%
 top, from the bumps                      0.614%      0.553%      1.8%
-both levels, from the bumps              0.508%      0.508%      2.4%
-both levels, 1.25 times the virus power  0.635%      0.635%      3%
+both levels, from the bumps              0.507%      0.508%      2.4%
+both levels, 1.25 times the virus power  0.634%      0.635%      3%
 =======================================  ==========  ==========  ==========
 
-The top's worst clock-pin slew in the final grade is 46.4 ps at SS.
+The top's worst clock-pin slew in the final grade is 48.7 ps at SS.
 
 12.4 Hand-off files
 -------------------

@@ -54,9 +54,40 @@ Run   Level     Stage reached         WNS      TNS      Hold    Overflow  DRC   
                 1.2 GHz
 33    top       clean, all ECOs,      +54.0    0        +10.1   0         0      27,269    ingress_reset
                 1.2 GHz
+34    top       routing               +38.2    0        +8.6    --        --     --        queued_header
+35    top       routing, no SRAM      +26.6    0        +9.2    --        --     --        queued_header
+                buffers on one feed
+36    top       routing, slew aim 44  +37.5    0        +9.5    --        --     --        queued_header
+37    top       routing, runs 35      +33.2    0        +8.9    --        --     --        queued_header
+                and 36
+38    top       routing, 20 sinks a   +46.5    0        +9.9    --        --     24,653    queued_header
+                cluster
+39    top       routing, tree wires   +30.7    0        +10.6   --        --     --        queued_header
+                at most 50 um
+40    top       routing, 1.2 GHz      +41.4    0        +10.7   --        --     27,544    queued_header
+41    top       routing, 1.2 GHz, 20  +32.0    0        +9.9    --        --     --        queued_header
+                sinks a cluster
+42    top       routing, 1.2 GHz,     +28.5    0        +10.0   --        --     --        queued_header
+                tree wires at most
+                50 um
+43    tile      clean, all ECOs       +47.5    0        +9.0    0         0      25,743    queued_header
+44    top       clean, all ECOs       +43.6    0        +9.9    0         0      24,653    queued_header
+45    tile      clean, all ECOs,      +51.9    0        +8.7    0         0      27,199    queued_header
+                1.2 GHz
+46    top       clean, all ECOs,      +41.4    0        +10.7   0         0      27,544    queued_header
+                1.2 GHz
 ====  ========  ====================  =======  =======  ======  ========  =====  ========  ====================
 
-Cell counts of the top leave out the eight tiles. Runs 30 to 33 are
+Cell counts of the top leave out the eight tiles. Runs 34 to 46 follow
+the count of queued packet headers at the ingress reset. Runs 34 to 42
+are the new tops to routing, the release top first as built (its clock
+tree failed the 60 ps slew limit at 62.5 ps) and then trials of the
+clock tree from the tree stage on, each with its worst clock-pin slew
+in ``queued_header``, section 4; release 1.0 took run 38's setting and
+the grade run 40's. Runs 43 to 46 are the clean ``make signoff`` and
+``make signoff-fast`` from fresh clones of ``cc8b4e8``: the tiles equal
+runs 30 and 32, and the tops equal runs 38 and 40 with their straps.
+Runs 30 to 33 are
 the clean ``make signoff`` of release 1.0 from a fresh clone of
 ``f731c72`` and the clean ``make signoff-fast`` of the grade from a
 fresh clone of ``a662c4a``, after the ingress reset mend: the tiles

@@ -131,73 +131,73 @@ tfo_top,bench_turnaround_cycles,28
 tfo_top,bench_virus_end_ns,18627.9
 tfo_top,bench_virus_start_ns,14738.3
 tfo_top,bench_window_cycles,4131
-tfo_top,cell_area_um2,3656.66
+tfo_top,cell_area_um2,3644.53
 tfo_top,core_area_um2,105792
 tfo_top,die_area_um2,116548
-tfo_top,excepted_endpoints,3076
+tfo_top,excepted_endpoints,3094
 tfo_top,exceptions,27
-tfo_top,hold_slack_ns,0.009415
+tfo_top,hold_slack_ns,0.009942
 tfo_top,max_delays_ns,0.9434
 tfo_top,period_ns,0.9434
-tfo_top,power_mw,161.689
-tfo_top,setup_slack_ns,0.053018
-tfo_top,synth_cells,17678
-tfo_top,timed_endpoints,30418
-tfo_top,wire_length_um,234502
+tfo_top,power_mw,161.759
+tfo_top,setup_slack_ns,0.056073
+tfo_top,synth_cells,17692
+tfo_top,timed_endpoints,30442
+tfo_top,wire_length_um,233150
 tfo_top_fast,bench_pass_cycles,2048
 tfo_top_fast,bench_run_cycles,19865
 tfo_top_fast,bench_turnaround_cycles,0
 tfo_top_fast,bench_virus_end_ns,16439.8
 tfo_top_fast,bench_virus_start_ns,14734
 tfo_top_fast,bench_window_cycles,2055
-tfo_top_fast,cell_area_um2,3922.79
+tfo_top_fast,cell_area_um2,3933.16
 tfo_top_fast,core_area_um2,107810
 tfo_top_fast,die_area_um2,118671
-tfo_top_fast,excepted_endpoints,3076
+tfo_top_fast,excepted_endpoints,3010
 tfo_top_fast,exceptions,27
-tfo_top_fast,hold_slack_ns,0.009713
+tfo_top_fast,hold_slack_ns,0.010408
 tfo_top_fast,max_delays_ns,0.8333
 tfo_top_fast,period_ns,0.8333
-tfo_top_fast,power_mw,191.298
-tfo_top_fast,setup_slack_ns,0.064285
-tfo_top_fast,synth_cells,18319
-tfo_top_fast,timed_endpoints,32782
-tfo_top_fast,wire_length_um,240410
+tfo_top_fast,power_mw,191.071
+tfo_top_fast,setup_slack_ns,0.053309
+tfo_top_fast,synth_cells,18541
+tfo_top_fast,timed_endpoints,32806
+tfo_top_fast,wire_length_um,240749
 tfo_top_fast_straps,bench_pass_cycles,2048
 tfo_top_fast_straps,bench_run_cycles,19865
 tfo_top_fast_straps,bench_turnaround_cycles,0
 tfo_top_fast_straps,bench_virus_end_ns,16439.8
 tfo_top_fast_straps,bench_virus_start_ns,14734
 tfo_top_fast_straps,bench_window_cycles,2055
-tfo_top_fast_straps,cell_area_um2,3922.79
+tfo_top_fast_straps,cell_area_um2,3933.16
 tfo_top_fast_straps,core_area_um2,107810
 tfo_top_fast_straps,die_area_um2,118671
-tfo_top_fast_straps,excepted_endpoints,3076
+tfo_top_fast_straps,excepted_endpoints,3010
 tfo_top_fast_straps,exceptions,27
-tfo_top_fast_straps,hold_slack_ns,0.009713
+tfo_top_fast_straps,hold_slack_ns,0.010408
 tfo_top_fast_straps,max_delays_ns,0.8333
 tfo_top_fast_straps,period_ns,0.8333
-tfo_top_fast_straps,power_mw,191.614
-tfo_top_fast_straps,setup_slack_ns,0.064285
-tfo_top_fast_straps,synth_cells,18319
-tfo_top_fast_straps,timed_endpoints,32782
-tfo_top_fast_straps,wire_length_um,240410
+tfo_top_fast_straps,power_mw,191.387
+tfo_top_fast_straps,setup_slack_ns,0.053309
+tfo_top_fast_straps,synth_cells,18541
+tfo_top_fast_straps,timed_endpoints,32806
+tfo_top_fast_straps,wire_length_um,240749
 tfo_top_straps,bench_pass_cycles,2048
 tfo_top_straps,bench_run_cycles,19762
 tfo_top_straps,bench_turnaround_cycles,28
 tfo_top_straps,bench_virus_end_ns,18627.9
 tfo_top_straps,bench_virus_start_ns,14738.3
 tfo_top_straps,bench_window_cycles,4131
-tfo_top_straps,cell_area_um2,3656.66
+tfo_top_straps,cell_area_um2,3644.53
 tfo_top_straps,core_area_um2,105792
 tfo_top_straps,die_area_um2,116548
-tfo_top_straps,excepted_endpoints,3076
+tfo_top_straps,excepted_endpoints,3094
 tfo_top_straps,exceptions,27
-tfo_top_straps,hold_slack_ns,0.009415
+tfo_top_straps,hold_slack_ns,0.009942
 tfo_top_straps,max_delays_ns,0.9434
 tfo_top_straps,period_ns,0.9434
-tfo_top_straps,power_mw,161.885
-tfo_top_straps,setup_slack_ns,0.050138
-tfo_top_straps,synth_cells,17678
-tfo_top_straps,timed_endpoints,30418
-tfo_top_straps,wire_length_um,234502
+tfo_top_straps,power_mw,161.955
+tfo_top_straps,setup_slack_ns,0.053189
+tfo_top_straps,synth_cells,17692
+tfo_top_straps,timed_endpoints,30442
+tfo_top_straps,wire_length_um,233153
