@@ -341,11 +341,12 @@ frozen designs' worst (0.757% and 0.779%).
 9. CI
 =====
 
-``make ci`` passed on a fresh clone of ``cc8b4e8`` with an empty home
-folder in 28 min 20 s, beside both clean runs' sign-off runs, ending
-``ci: every check passed``: the eight directed ingress reset cases in
-both releases and both tops' early checks on their new placed DEFs
-passed.
+``make ci`` passed on a fresh clone with an empty home folder twice:
+at ``cc8b4e8`` in 28 min 20 s, beside both clean runs' sign-off runs,
+and at ``83f128f`` in 16 min 22 s, beside the two runs of section 10 on
+the grade, each ending ``ci: every check passed``. The eight directed
+ingress reset cases passed in both releases, and both tops' early
+checks passed on their new placed DEFs.
 
 10. Release bars and further DRC draws
 ======================================
@@ -360,11 +361,21 @@ draw, the ``--release`` run's (the same draw) and this one (29.1%); in
 each draw one window lay on a place that another window of the same
 draw held, as before.
 
+On the grade's clean build one further draw of ``tfo_top_fast_straps``
+(``--seed 1``) found 0 violations, and with the whole run's draw 353 of
+its 1,224 grid places were judged (28.8%). ``signoff run
+signoff/tfo_top_fast_straps.toml --release`` was started there after
+the run. It had passed 26 checks, up to ``gatesim``, with its mutant and
+DRC checks still running, when the work was landed, so it gave no
+verdict and counts as not run.
+
 11. Not run, and open
 =====================
 
 About 71% of each new top's DRC windows were not judged by the sign-off
 deck. The tiles are unchanged and every tile window was judged before.
+``signoff run --release`` has no verdict on the grade's new top
+(section 10).
 The directed tests run in RTL simulation only, at one phase of
 ``s_axis_aclk``, and judge the sum of ``dropped``; no case places a
 header behind the fourth sample of a window's last group.
